@@ -1,0 +1,197 @@
+Quire-IRC design review
+=======================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design. Rows R1 to R11 come from the review of the first
+architecture. Rows R12 to R16 come from the review of the changed
+architecture. Each fix is now part of the Quire-IRC specification.
+
+Status "fixed" means that the specification carries the fix. Whether a
+covering test passes is recorded with the runs, not here. A cover marked
+"open" is a test or script that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Every macro signal pin is on the west edge on M4, with the clock pin
+       near the top. Turning the macros to face south turns their M4 supply
+       stripes and makes the north row 432 um long in a core of about 223 um.
+       Upright macros with one pin side each leave gaps of 8 um or less,
+       whose rows get no taps.
+     - high
+     - Upright macros in back-to-back pairs with channels of at least 14 um.
+       History pair moved to the south edge. North-row macros mirrored so
+       that their control pins face the logic.
+     - ``scripts/check_floorplan.py`` (orientation, pin side, channel
+       width). Tap check of the early sign-off at the first placement.
+     - fixed
+   * - R2
+     - The kit's 256 x 64 and 256 x 128 models OR the write data into the
+       old word, and the 64 x 28 model is an empty stub. A residue word
+       written 0101 on one line and 1010 on the next reads 1111, and RTL and
+       netlist runs disagree.
+     - high
+     - Models of the project for the three macros, which overwrite on a
+       write and give unknown read data except after a read, named as the
+       macros' models for sign-off.
+     - ``tests/sram_models_tb.sv`` (one word rewritten with complementary
+       data). test=history (maps rewritten in place over several frames).
+     - fixed
+   * - R3
+     - With separate centre, edge and corner weights, row r - 1 is needed as
+       a centre row and as a neighbor row while pass 5 overwrites it. A
+       window of row r - 2 would need two accesses a cycle on a single port.
+       The failing case is wc = 128, we = 32, wk = 0 with one zone at 1,000.
+     - high
+     - Pass 5 filters row r from rows r and r + 1, still unfiltered in the
+       shaped map, and from a window copy of row r - 1 saved before row r - 1
+       was overwritten. Two windows take turns, so each sees one access a
+       cycle, and the pass takes about 1,740 cycles of its 3,520-cycle slot.
+     - test=extremes (one hot zone at the border with asymmetric weights,
+       against the reference model).
+     - fixed
+   * - R4
+     - presetn held low for 1 ms across a frame start. The request waits,
+       the APB side acknowledges at line 380 and the configuration changes in
+       mid-frame. A pix_clk stopped in reset leaves apb_pready low.
+     - high
+     - The acknowledge counts only within 256 cycles of the frame start,
+       otherwise no copy and a missed-transfer event. The APB side sees
+       pix_rst_n through its own synchronizer and releases the bus.
+     - test=reset_apb (presetn across a frame start). test=reset_handshake
+       (each reset in each cycle of a transfer). test=reset_pixel.
+     - fixed
+   * - R5
+     - The history settles near heat x 2^leak. A leak of 17 wraps 32 bits
+       after about 90,850 frames and the gain jumps. A leak of 10 leaves the
+       gain curve's index at 0. The zone sum never exceeds 26,208,000, so
+       sum >> 20 never passes 24 and 7 of 33 heat points are dead.
+     - high
+     - Leak limited to 0 to 16, saturating history sum, gain curve on
+       h >> leak, heat curve on the 12-bit zone mean.
+     - test=extremes (all-4095 and all-0 frames, top and bottom curve
+       segments, leak 0 and 16). A proof of the saturating sum, which only a
+       cut-short pass 6 can reach, is open.
+     - fixed
+   * - R6
+     - The throughput figure asked for 10,000 cycles of continuous DE, which
+       the geometry rule forbids. Legal lines give 5,120 pixels in 2,592
+       cycles, 1.975 Gpixel/s.
+     - medium
+     - Throughput counted as output pixels per vout_de cycle over whole legal
+       lines, with equal pixel counts in and out. A frame-rate figure is
+       compared with the panel's 1.91 Gpixel/s.
+     - test=workload.
+     - fixed
+   * - R7
+     - The queue for line 0 was filled in the blanking after line 2,159,
+       before pass 6 rewrote the gain map, so line 0 mixed two maps in every
+       frame.
+     - medium
+     - Per-line fills, with line 0 filled at the frame start and again at
+       completion (R15).
+     - test=history (line 0 after a gain change).
+     - fixed
+   * - R8
+     - A pix_rst_n pulse after an odd number of done events flips the toggle
+       back, and the APB side sets a status bit and irq for an event that did
+       not happen. presetn alone does the same with a toggle at 1.
+     - medium
+     - Toggle changes ignored while either domain is in reset and for
+       4 pclk cycles after.
+     - test=reset_pixel, test=reset_apb, test=reset_both (STATUS and irq
+       unchanged after each reset alone).
+     - fixed
+   * - R9
+     - A register bank clocked only by its write strobe never takes a
+       synchronous reset, so irq can be unknown after power-up. Gated pixel
+       banks keep old values in blanking. The reset pipeline lets a port
+       accept a transfer in the first cycles of a reset.
+     - medium
+     - Clock gate enables forced on in reset. Port qualifiers close on the
+       asynchronously asserted synchronizer output.
+     - test=reset_pixel (in blanking), test=reset_apb (bus idle). The
+       four-state reset simulation is open.
+     - fixed
+   * - R10
+     - Flush on the north edge, an SRAM clock pin is 42 to 84 um from the
+       logic. Hung on a leaf, 84 um of wire gives up to 134 ps of delay and
+       300 ps of slew, against 80 ps of skew.
+     - medium
+     - Control pins face the logic. Each SRAM is clocked by a dedicated gate at
+       the pin, balanced as a sink.
+     - ``scripts/check_floorplan.py`` (pin side). The layout's clock script
+       (insertion, skew, SRAM clock-pin slew) is open.
+     - fixed
+   * - R11
+     - The outline was to be sized at 33 points and ``CURVE_POINTS`` chosen
+       after it. 65 points add about 1,090 um2 and give 56% utilization.
+     - medium
+     - ``CURVE_POINTS`` set first, the block synthesized again, then the
+       outline sized.
+     - ``scripts/check_floorplan.py`` (utilization of the placed scan
+       netlist).
+     - fixed
+   * - R12
+     - Lowering the leak overflows the 16-bit gain-curve input. With leak 16
+       and a steady heat of 40,000 the history is near 40,000 x 2^16. After a
+       change to leak 8, h' >> 8 needs 24 bits for about 1,500 frames.
+     - high
+     - Leak-change rule. Pass 6 shifts each history word by the difference
+       of the new leak and the last one used.
+     - test=history (leak change).
+     - fixed
+   * - R13
+     - Ports open after reset while the logic behind them is still in reset.
+       An APB write held in its access phase across the release of presetn
+       completes while the register file is in reset and is lost. A VSYNC
+       edge at the pixel input is missed.
+     - high
+     - Each port opens only when the last stage of the reset pipeline has
+       also released.
+     - test=reset_apb and test=reset_pixel (an access in the first cycle
+       after each reset). test=reset_both.
+     - fixed
+   * - R14
+     - The pixel reset asserts asynchronously into APB logic that is still
+       running, so pclk flops can change in mid-cycle or go metastable.
+     - high
+     - The APB side takes the pixel reset through an ``irc_sync`` in pclk
+       after its reset synchronizer, and the status toggles pass two stages
+       more than this mask path.
+     - test=reset_handshake, test=reset_pixel. Crossing check of the
+       sign-off.
+     - fixed
+   * - R15
+     - With an early first DE, the gain queue was to be flushed and refilled
+       during active line 0.
+     - medium
+     - Per-line fills of all 64 vertical values. Line 0 is filled at the
+       frame start, and again at completion only before the first DE, never
+       during a line. An abandoned frame uses the old map. A first DE during
+       pass 6 gives line 0 the old map and later lines the new one.
+     - test=early_de, test=history.
+     - fixed
+   * - R16
+     - A frame start during a multi-register curve update loads a mix of old
+       and new points.
+     - medium
+     - CTRL.HOLD. Frame starts copy nothing while it is set.
+     - test=history (HOLD across a curve update), test=registers.
+     - fixed
+
+The review also recorded three points that are not faults. The clock
+insertion estimate is 305 to 340 ps at SS with LVT clock cells and would miss
+350 ps with RVT ones. The diffusion loop is about 200 ps a pixel at LVT and
+SS, and the ECO adds about 120 ps. Static IR drop could not be estimated,
+because the technology LEF gives no resistance for M8 and M9.

@@ -1,0 +1,171 @@
+Quire-IRC integration notes
+===========================
+
+Quire-IRC is delivered as one hardened ASAP7 block, ``quire_irc``, with 13
+SRAM macros inside. It takes two pixels per cycle from the receiver at its
+west edge, delivers them to the panel interface at its east edge after a fixed
+latency, and is programmed over APB at its north edge. These notes list what
+the chip must provide and what it receives. The ports are specified in the
+Quire-IRC ports and registers, and the function in the Quire-IRC
+specification.
+
+No figure in these notes comes from a layout run yet. Figures from sign-off
+are kept with the run records.
+
+
+Clocks
+------
+
+The block takes pix_clk from the pixel PLL and pclk from the APB system, at
+the periods given in the Quire-IRC specification, section Clocks and modes.
+pclk is asynchronous to pix_clk. In scan shift both clocks run at the shift
+rate.
+
+The pixel clock pin is on the south edge at the west end, so the PLL output
+reaches the block's clock trunk with the shortest wire. The insertion delay
+cap and skew of the block's tree are given in the Quire-IRC specification,
+section Derived budgets, and the chip's tree balances against that cap.
+
+pix_clk must run whenever pix_rst_n is high. A configuration transfer holds
+the APB bus until the pixel domain answers, so a pix_clk stopped outside reset
+can leave apb_pready low. With pix_rst_n low the block releases the bus
+without the pixel clock.
+
+
+Resets
+------
+
+``pix_rst_n`` and ``presetn`` are active low. They may be asserted at any
+time and released at any time, in either order, because each is synchronized
+inside the block. Both clocks must run while a reset is asserted, for at least
+the minimum length given in the Quire-IRC specification, section Reset
+lengths. One chip reset may drive both. The ports reopen a few cycles after
+the release, as given in the Quire-IRC ports and registers, section Resets at
+the ports.
+
+
+Port timing
+-----------
+
+The budgets below are the delays that the chip may use outside the block,
+measured from the mean clock arrival at the block's registers. Minimum delays
+are 0. Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every
+output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 16 16 16
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``vin_*``
+     - func
+     - pix_clk
+     - 0.4 ns
+     -
+   * - ``vout_*``
+     - func
+     - pix_clk
+     -
+     - 0.5 ns
+   * - ``apb_*``, ``irq``
+     - func
+     - pclk
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_*``, ``vin_*``, ``vout_*``, ``apb_*``, ``irq``
+     - shift
+     - both
+     - 4.5 ns
+     - 4.5 ns
+
+scan_en is held at 0 in functional operation and is timed as an input in
+shift. The pixel output leaves 0.5 ns for the route across the die to the
+panel interface.
+
+
+Input timing
+------------
+
+The source must keep to the input timing of the Quire-IRC specification,
+section Input timing and frames: the line length in DE cycles, the number of
+lines, the minimum horizontal blanking, and the minimum delay from the VSYNC
+rising edge to the first DE of a frame. A frame that breaks the first three is
+reported as a geometry error and leaves the gain map as it was. A first DE that
+comes too early is not detected and has the outcomes given in the Quire-IRC
+ports and registers, section Meeting requests. The panel timing generator
+delays the panel syncs by the fixed latency of the pixel path.
+
+
+Power
+-----
+
+The SRAM figures for static IR analysis, per macro and active at 1 GHz, are
+estimates, because the SRAM Liberty has a typical view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Macro
+     - Count
+     - Per macro
+     - Total
+   * - fakeram7_64x28
+     - 3
+     - 0.6 mW
+     - 1.8 mW
+   * - fakeram_256x64
+     - 6
+     - 2.0 mW
+     - 12.0 mW
+   * - fakeram_256x128
+     - 4
+     - 3.0 mW
+     - 12.0 mW
+   * - All macros
+     - 13
+     -
+     - 25.8 mW
+
+The standard-cell power comes from sign-off with the activity of the workload
+run of the testbench, and is not yet available.
+
+The supplies are VDD and VSS, with the block's pins on M9 over an M8 and M9
+mesh. The static IR drop limit inside the block, and the bump array assumed for
+its analysis, are given in the Quire-IRC specification, section Floorplan and
+clocking. That limit is the block's share. The drop from the bumps to the
+block's M9 pins adds to it and must be budgeted at the chip level.
+
+
+Pins and routing
+----------------
+
+The pins follow the data flow, with the pixel input and pix_rst_n on the west
+edge, the pixel output on the east edge, pclk, presetn, the APB ports and irq
+in a window on the north edge, and pix_clk and the scan ports on the south
+edge. The full table is in the Quire-IRC specification, section Floorplan and
+clocking. Signal pins are on M4 and M5. The block routes signals on M1 to M7
+and uses M8 and M9 for its power mesh.
+
+
+Scan
+----
+
+The block has full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, enabled by ``scan_en``. Each chain is clocked by one of
+the two clocks, so shift runs on both. The scan flops shift through their QN outputs, which
+invert the data along a chain. The chains are stitched by location in the
+layout, and their order and clock come with the netlist of the hand-off.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from a clean checkout: GDS, LEF,
+Liberty for the slow and fast corners, the netlist, SPEF and the SDC. The views
+are built, not kept in the repository. Liberty timing that involves the SRAMs
+rests on their typical-only models and is an estimate.
