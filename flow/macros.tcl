@@ -1,0 +1,154 @@
+# rows of macro groups, west to east; a pair stands back to back with its pins outward
+set north_row {
+  {u_raw_heat_ram0 u_raw_heat_ram1}
+  {u_shaped_heat_ram0 u_shaped_heat_ram1}
+  {u_gain_ram0 u_gain_ram1}
+}
+set south_row {
+  {u_zone_row_ram}
+  {u_window_ram0 u_window_ram1}
+  {u_history_ram0 u_history_ram1}
+  {u_residue_ram0 u_residue_ram1}
+}
+set wrapper_master {
+  u_zone_row_ram fakeram7_64x28 u_window_ram0 fakeram7_64x28 u_window_ram1 fakeram7_64x28
+  u_raw_heat_ram0 fakeram_256x64 u_raw_heat_ram1 fakeram_256x64
+  u_shaped_heat_ram0 fakeram_256x64 u_shaped_heat_ram1 fakeram_256x64
+  u_gain_ram0 fakeram_256x64 u_gain_ram1 fakeram_256x64
+  u_history_ram0 fakeram_256x128 u_history_ram1 fakeram_256x128
+  u_residue_ram0 fakeram_256x128 u_residue_ram1 fakeram_256x128
+}
+
+set halo $::env(MACRO_HALO)
+set min_channel [expr {$::env(MACRO_CHANNEL) + 2 * $halo}]
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+
+# each wrapper holds its memory as u_macro
+set macro_of [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set found 0
+  dict for {wrapper master} $wrapper_master {
+    if {[regexp "(^|\[./\])${wrapper}\[./\]u_macro\$" $name]} {
+      if {[[$inst getMaster] getName] ne $master} {
+        error "macro $name is [[$inst getMaster] getName], expected $master"
+      }
+      if {[dict exists $macro_of $wrapper]} {
+        error "two macros match $wrapper"
+      }
+      dict set macro_of $wrapper $inst
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "macro $name belongs to no known memory wrapper"
+  }
+}
+dict for {wrapper master} $wrapper_master {
+  if {![dict exists $macro_of $wrapper]} {
+    error "no macro found for $wrapper"
+  }
+}
+
+proc macro_width {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDefUnits]}]
+}
+proc macro_height {inst} {
+  return [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# the free width of a row is shared out evenly between the edges and the channels
+proc row_positions {row macro_of core_llx core_urx} {
+  set widths {}
+  set total 0.0
+  foreach group $row {
+    set width 0.0
+    foreach wrapper $group {
+      set width [expr {$width + [macro_width [dict get $macro_of $wrapper]]}]
+    }
+    lappend widths $width
+    set total [expr {$total + $width}]
+  }
+  set gap [expr {($core_urx - $core_llx - $total) / ([llength $row] + 1)}]
+  set positions {}
+  set x [expr {$core_llx + $gap}]
+  foreach width $widths {
+    lappend positions $x
+    set x [expr {$x + $width + $gap}]
+  }
+  return [list $gap $positions]
+}
+
+# fakeram signal pins sit on the M4 track pitch: upright they need y = 0, mirrored y = 0.024 (mod 0.048)
+set m4_pitch 0.048
+proc on_track {y mirrored pitch} {
+  set phase [expr {$mirrored ? $pitch / 2.0 : 0.0}]
+  set steps [expr {($y - $phase) / $pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+foreach row_name {north south} {
+  set row [set ${row_name}_row]
+  lassign [row_positions $row $macro_of $core_llx $core_urx] gap positions
+  if {$gap < $min_channel} {
+    error [format "%s row: channels of %.2f um, at least %.2f um needed" $row_name $gap $min_channel]
+  }
+  puts [format "macros: %s row, edge gaps and channels %.2f um" $row_name $gap]
+  foreach group $row x $positions {
+    set side west
+    set x [expr {$core_llx + floor(($x - $core_llx) / $site_width) * $site_width}]
+    foreach wrapper $group {
+      set inst [dict get $macro_of $wrapper]
+      # north row mirrored about x so the control pins face south, toward the logic
+      if {$row_name eq "north"} {
+        set y [expr {$core_ury - [macro_height $inst]}]
+        set orientation [expr {$side eq "west" ? "MX" : "R180"}]
+      } else {
+        set y $core_lly
+        set orientation [expr {$side eq "west" ? "R0" : "MY"}]
+      }
+      if {![on_track $y [expr {$row_name eq "north"}] $m4_pitch]} {
+        error [format "%s at y %.3f puts its pins off the M4 tracks" [$inst getName] $y]
+      }
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+      $inst setPlacementStatus FIRM
+      odb::dbBox_create $inst [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}] \
+        [expr {round($halo * $dbu)}] [expr {round($halo * $dbu)}]
+      puts [format "macros: %-20s %-16s %-4s at %8.3f %8.3f" $wrapper [[$inst getMaster] getName] $orientation $x $y]
+      set x [expr {$x + [macro_width $inst]}]
+      set side east
+    }
+  }
+}
+
+# the register file sits under the window between the shaped heat and the gain pairs
+set apb_window_west [expr {double([[[dict get $macro_of u_shaped_heat_ram1] getBBox] xMax]) / $dbu}]
+set apb_window_east [expr {double([[[dict get $macro_of u_gain_ram0] getBBox] xMin]) / $dbu}]
+if {$apb_window_east - $apb_window_west < $::env(APB_WINDOW)} {
+  error [format "APB window of %.2f um, at least %s um needed" [expr {$apb_window_east - $apb_window_west}] $::env(APB_WINDOW)]
+}
+
+# the 256x128 macros are 84 um tall and the 256x64 ones 42, so the south and north rows leave
+# only the core height less 126 um between them where they share an x range; the rows there run
+# across the die and get their taps, so that gap needs only the halos and a few rows of cells
+set stack_gap [expr {2 * $halo + $::env(MACRO_STACK_ROWS) * $row_height}]
+foreach north [concat {*}$north_row] {
+  foreach south [concat {*}$south_row] {
+    set upper [[dict get $macro_of $north] getBBox]
+    set lower [[dict get $macro_of $south] getBBox]
+    if {min([$upper xMax], [$lower xMax]) > max([$upper xMin], [$lower xMin])} {
+      set gap [expr {double([$upper yMin] - [$lower yMax]) / $dbu}]
+      if {$gap < $stack_gap} {
+        error [format "%s and %s leave %.2f um between them, at least %.2f um needed" $south $north $gap $stack_gap]
+      }
+      puts [format "macros: %.2f um between %s and %s" $gap $south $north]
+    }
+  }
+}
