@@ -1,0 +1,77 @@
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+THREADS := 4
+
+SYNTH_TOOL := gatesyn
+PNR := laypnr -threads $(THREADS) -exit -no_splash
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+DESIGN_NAME ?= quire_irc
+SYNTH_NETLIST ?= build/synth/$(DESIGN_NAME).v
+FUNC_SDC ?= constraints/func.sdc
+
+# a stage's stamp holds the hash of its inputs and is rewritten only when that changes,
+# so stages follow content, not file dates
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; laypnr -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
+
+# synthesis
+SYNTH_DIR := $(dir $(SYNTH_NETLIST))
+SYNTH_STAGES := $(SYNTH_DIR)stages
+
+$(SYNTH_DIR)inputs.sha: FORCE
+	$(call content_stamp,tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),$(SYNTH_TOOL) $(TOOL_VERSIONS) $(THREADS) $(SYNTH_DIR))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)inputs.sha
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH_TOOL) tools/synth.tcl -top $(DESIGN_NAME) -out $(SYNTH_DIR) -sdc $(FUNC_SDC) \
+	  -threads $(THREADS) -stages $(SYNTH_STAGES) $(RTL_FILES) > $(SYNTH_DIR)synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)synth.log || true
+	cat $(SYNTH_DIR)$(DESIGN_NAME).cells.rpt
+
+# sizing runs at another CURVE_POINTS, from a copy of the package: make synth-points-65
+synth-points-%: FORCE
+	mkdir -p build/synth_points/$*
+	sed -E 's/(localparam int CURVE_POINTS = )[0-9]+;/\1$*;/' rtl/irc_pkg.sv > build/synth_points/$*/irc_pkg.sv
+	grep -q 'CURVE_POINTS = $*;' build/synth_points/$*/irc_pkg.sv
+	$(SYNTH_TOOL) tools/synth.tcl -top $(DESIGN_NAME) -out build/synth_points/$*/ -sdc $(FUNC_SDC) \
+	  -threads $(THREADS) build/synth_points/$*/irc_pkg.sv $(filter-out rtl/irc_pkg.sv,$(RTL_FILES)) \
+	  > build/synth_points/$*/synth.log 2>&1 || { tail -40 build/synth_points/$*/synth.log; exit 1; }
+	grep -E 'FLOW-040' build/synth_points/$*/synth.log
+	cat build/synth_points/$*/$(DESIGN_NAME).cells.rpt
+
+# equivalence of a netlist with the RTL: make equiv EQUIV_NETLIST=... EQUIV_NAME=...
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= synth
+EQUIV_DIR := build/equiv/$(EQUIV_NAME)
+
+$(EQUIV_DIR)/inputs.sha: FORCE | $(EQUIV_NETLIST)
+	$(call content_stamp,tools/equiv.sh tools/equiv.yaml tools/strip_ports.py $(EQUIV_NETLIST) $(RTL_FILES),$(TOOL_VERSIONS) $(THREADS) $(EQUIV_DIR))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_STAGES) DESIGN_NAME=$(DESIGN_NAME) \
+	  bash tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(RTL_FILES)
+	touch $@
+
+# simulator, for a bench run by hand: make sim TEST=workload SEED=1
+TEST ?= workload
+SEED ?= 1
+SIM_DIR := build/sim
+SIM_CELLS := -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim: FORCE
+	mkdir -p $(SIM_DIR)
+	$(SIM_TOOL) sim --threads $(THREADS) --top $(BENCH_TOP) --seed $(SEED) \
+	  $(SIM_CELLS) $(SIM_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED) 2>&1 | tee $(SIM_DIR)/$(TEST).log
+	tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
+
+endif
