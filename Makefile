@@ -1,0 +1,51 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+export DESIGN_NAME := quire_irc
+export VARIANT ?= base
+export DESIGN_JSON := designs/$(VARIANT).json
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FUNC_SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+export SYNTH_NETLIST := build/synth/$(DESIGN_NAME).v
+export SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+
+# sources as the design description lists them
+json_field = $(shell python3 -c 'import functools, json, sys; v = functools.reduce(lambda v, k: v[k], sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN_JSON) $(1))
+RTL_FILES := $(call json_field,files)
+BENCH_TOP := $(call json_field,bench top)
+BENCH_FILES := $(call json_field,bench files)
+SIM_FILES := $(RTL_FILES) sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
+
+.PHONY: FORCE synth equiv early bench sim ci
+FORCE:
+
+include tools/tools.mk
+
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+-include flow/layout.mk
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/pass
+
+# constraints and taps before routing; the layout points these at its placed DEF and netlist
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+CI_NETLIST ?= $(SYNTH_NETLIST)
+CI_LAYOUT_TARGETS ?=
+EARLY_DIR ?= build/signoff_early
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out $(EARLY_DIR)
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff_bench
+
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(if $(CI_LAYOUT_TARGETS),$(MAKE) $(CI_LAYOUT_TARGETS))
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST) EQUIV_NAME=ci
+	$(MAKE) early

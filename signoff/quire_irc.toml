@@ -1,0 +1,109 @@
+include = "signoff/quire_irc.limits.toml"
+name = "quire_irc-$variant"
+design = "designs/$variant.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/quire_irc.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.*"]
+reason = "asynchronous pixel reset, asserted at once and released through the pixel domain's two-flop reset synchronizer; the synchronizers are not scanned, so shift mode has the same structure"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_apb_sync.*"]
+reason = "the pixel reset also enters a reset synchronizer of its own in the APB domain, so that the APB side releases the bus while the pixel domain is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.*"]
+reason = "asynchronous APB reset, asserted at once and released through the APB domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.request*"]
+reason = "configuration request level from the pixel domain, held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.apb_bus_hold*"]
+reason = "configuration acknowledge level from the APB domain, held until the request drops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.toggles*"]
+reason = "status events cross as toggles, one level change per event, spaced far wider than the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.*"]
+reason = "programming registers are held while the acknowledge is high, and the pixel shadows load through clock gates enabled from the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.frame_count_offered*"]
+reason = "the frame count is loaded before the request rises and held while it is high; the APB copy loads through a clock gate enabled from the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]",
+  "apb_paddr[1]",
+  "apb_pstrb[2]",
+  "apb_pstrb[3]",
+  "apb_pwdata[16]",
+  "apb_pwdata[17]",
+  "apb_pwdata[18]",
+  "apb_pwdata[19]",
+  "apb_pwdata[20]",
+  "apb_pwdata[21]",
+  "apb_pwdata[22]",
+  "apb_pwdata[23]",
+  "apb_pwdata[24]",
+  "apb_pwdata[25]",
+  "apb_pwdata[26]",
+  "apb_pwdata[27]",
+  "apb_pwdata[28]",
+  "apb_pwdata[29]",
+  "apb_pwdata[30]",
+  "apb_pwdata[31]",
+]
+reason = "the register map has no field above bit 15 and ignores the two low address bits, so these bits and their byte strobes are never read"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, so the chains exist only in the layout"
+
+[power]
+workload = "test=workload"
