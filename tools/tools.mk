@@ -75,3 +75,7 @@ sim: FORCE
 	tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
 endif
+
+# project's own scan shift and reset checks: the simulator in four states without
+# specify paths; the scripts append the bench's top module and the sources
+OWN_SIM_RUN := $(SIM_TOOL) sim --threads $(THREADS) --seed 1 -nospecify --top
