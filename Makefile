@@ -26,6 +26,7 @@ include tools/tools.mk
 
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 -include flow/layout.mk
+-include signoff/own_checks.mk
 
 synth: $(SYNTH_NETLIST)
 
