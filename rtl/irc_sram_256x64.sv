@@ -1,0 +1,29 @@
+module irc_sram_256x64 (
+  input  logic        clk,
+  input  logic        test_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic gated_clk;
+
+  irc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(ce),
+    .test_enable(test_en),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(gated_clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
