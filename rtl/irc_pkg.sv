@@ -1,7 +1,7 @@
 package irc_pkg;
 
   // sizing
-  localparam int CURVE_POINTS = 33;
+  localparam int CURVE_POINTS = 65;
   localparam int CURVE_BITS = $clog2(CURVE_POINTS - 1);
 
   // panel and zone geometry
