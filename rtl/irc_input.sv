@@ -139,12 +139,12 @@ module irc_input
   assign line_cut = start & de_sample & in_de;
   assign frame_legal = frame_began & ~frame_bad & ~length_bad & ~line_cut & (lines_started == LINES);
 
-  // gap counts cycles since the last DE cycle, saturating at the minimum blanking
+  // gap counts idle cycles since the last DE cycle, saturating at the minimum blanking
   always_ff @(posedge clk) begin
     if (rst) begin
       gap <= MIN_GAP;
     end else if (de_sample) begin
-      gap <= 6'd1;
+      gap <= 6'd0;
     end else if (gap != MIN_GAP) begin
       gap <= gap + 6'd1;
     end
