@@ -107,3 +107,7 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 
 [power]
 workload = "test=workload"
+
+[[goal]]
+figure = "bench_frame_gpixels_per_s"
+min = 1.91
