@@ -73,23 +73,31 @@ module irc_apb_regs
   assign write = access_phase & apb_pwrite & apb_pready;
   assign write_strobe = {2{write}} & apb_pstrb[1:0];
 
-  // control register
-  logic ctrl_clk;
+  // control bank clock
+  logic control_clk;
+  logic control_write;
 
-  irc_clock_gate u_ctrl_gate (
+  assign control_write = write & (bank == BANK_CONTROL);
+
+  irc_clock_gate u_control_gate (
     .clk(clk),
-    .enable(rst | (write_strobe[0] & (word == WORD_CTRL))),
+    .enable(rst | control_write),
     .test_enable(test_en),
-    .gated_clk(ctrl_clk)
+    .gated_clk(control_clk)
   );
 
-  always_ff @(posedge ctrl_clk) begin
+  // control register
+  logic ctrl_load;
+
+  assign ctrl_load = write_strobe[0] & (word == WORD_CTRL);
+
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       reg_comp_en <= 1'b0;
       reg_dither_en <= 1'b1;
       reg_seq_en <= 1'b1;
       reg_hold <= 1'b0;
-    end else begin
+    end else if (ctrl_load) begin
       reg_comp_en <= apb_pwdata[0];
       reg_dither_en <= apb_pwdata[1];
       reg_seq_en <= apb_pwdata[2];
@@ -98,80 +106,58 @@ module irc_apb_regs
   end
 
   // interrupt enables
-  logic irq_en_clk;
+  logic irq_en_load;
   logic [3:0] irq_en;
 
-  irc_clock_gate u_irq_en_gate (
-    .clk(clk),
-    .enable(rst | (write_strobe[0] & (word == WORD_IRQ_EN))),
-    .test_enable(test_en),
-    .gated_clk(irq_en_clk)
-  );
+  assign irq_en_load = write_strobe[0] & (word == WORD_IRQ_EN);
 
-  always_ff @(posedge irq_en_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       irq_en <= '0;
-    end else begin
+    end else if (irq_en_load) begin
       irq_en <= apb_pwdata[3:0];
     end
   end
 
   // decay
-  logic decay_clk;
+  logic decay_load;
 
-  irc_clock_gate u_decay_gate (
-    .clk(clk),
-    .enable(rst | (write_strobe[0] & (word == WORD_DECAY))),
-    .test_enable(test_en),
-    .gated_clk(decay_clk)
-  );
+  assign decay_load = write_strobe[0] & (word == WORD_DECAY);
 
-  always_ff @(posedge decay_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       reg_decay <= '0;
-    end else begin
+    end else if (decay_load) begin
       reg_decay <= apb_pwdata[7:0];
     end
   end
 
-  // filter weights, one gate per byte lane
+  // filter weights, loaded per byte lane
   logic [2:0][8:0] weights;
 
   for (genvar index = 0; index < 3; index++) begin : g_weight
-    logic low_clk;
-    logic high_clk;
     logic selected;
+    logic low_load;
+    logic high_load;
     logic [7:0] low;
     logic high;
 
     assign selected = word == WORD_W_CENTRE + 10'(index);
+    assign low_load = write_strobe[0] & selected;
+    assign high_load = write_strobe[1] & selected;
 
-    irc_clock_gate u_low_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[0] & selected)),
-      .test_enable(test_en),
-      .gated_clk(low_clk)
-    );
-
-    irc_clock_gate u_high_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[1] & selected)),
-      .test_enable(test_en),
-      .gated_clk(high_clk)
-    );
-
-    always_ff @(posedge low_clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         low <= WEIGHT_RESET[index][7:0];
-      end else begin
+      end else if (low_load) begin
         low <= apb_pwdata[7:0];
       end
     end
 
-    always_ff @(posedge high_clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         high <= WEIGHT_RESET[index][8];
-      end else begin
+      end else if (high_load) begin
         high <= apb_pwdata[8];
       end
     end
@@ -184,33 +170,53 @@ module irc_apb_regs
   assign reg_w_corner = weights[2];
 
   // history leak, stored at most 16
-  logic leak_clk;
+  logic leak_load;
 
-  irc_clock_gate u_leak_gate (
-    .clk(clk),
-    .enable(rst | (write_strobe[0] & (word == WORD_LEAK))),
-    .test_enable(test_en),
-    .gated_clk(leak_clk)
-  );
+  assign leak_load = write_strobe[0] & (word == WORD_LEAK);
 
-  always_ff @(posedge leak_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       reg_leak <= '0;
-    end else if (apb_pwdata[4:0] > LEAK_MAX) begin
-      reg_leak <= LEAK_MAX;
-    end else begin
-      reg_leak <= apb_pwdata[4:0];
+    end else if (leak_load) begin
+      if (apb_pwdata[4:0] > LEAK_MAX) begin
+        reg_leak <= LEAK_MAX;
+      end else begin
+        reg_leak <= apb_pwdata[4:0];
+      end
     end
   end
 
-  // curve points, one gate per byte lane
+  // curve bank clocks
+  logic heat_clk;
+  logic gain_clk;
+  logic heat_write;
+  logic gain_write;
+
+  assign heat_write = write & (bank == BANK_HEAT);
+  assign gain_write = write & (bank == BANK_GAIN);
+
+  irc_clock_gate u_heat_gate (
+    .clk(clk),
+    .enable(rst | heat_write),
+    .test_enable(test_en),
+    .gated_clk(heat_clk)
+  );
+
+  irc_clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(rst | gain_write),
+    .test_enable(test_en),
+    .gated_clk(gain_clk)
+  );
+
+  // curve points, loaded per byte lane
   for (genvar index = 0; index < CURVE_POINTS; index++) begin : g_point
     logic heat_selected;
     logic gain_selected;
-    logic heat_low_clk;
-    logic heat_high_clk;
-    logic gain_low_clk;
-    logic gain_high_clk;
+    logic heat_low_load;
+    logic heat_high_load;
+    logic gain_low_load;
+    logic gain_high_load;
     logic [7:0] heat_low;
     logic [7:0] heat_high;
     logic [7:0] gain_low;
@@ -218,63 +224,39 @@ module irc_apb_regs
 
     assign heat_selected = bank == BANK_HEAT && point_word == 8'(index);
     assign gain_selected = bank == BANK_GAIN && point_word == 8'(index);
+    assign heat_low_load = write_strobe[0] & heat_selected;
+    assign heat_high_load = write_strobe[1] & heat_selected;
+    assign gain_low_load = write_strobe[0] & gain_selected;
+    assign gain_high_load = write_strobe[1] & gain_selected;
 
-    irc_clock_gate u_heat_low_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[0] & heat_selected)),
-      .test_enable(test_en),
-      .gated_clk(heat_low_clk)
-    );
-
-    irc_clock_gate u_heat_high_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[1] & heat_selected)),
-      .test_enable(test_en),
-      .gated_clk(heat_high_clk)
-    );
-
-    irc_clock_gate u_gain_low_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[0] & gain_selected)),
-      .test_enable(test_en),
-      .gated_clk(gain_low_clk)
-    );
-
-    irc_clock_gate u_gain_high_gate (
-      .clk(clk),
-      .enable(rst | (write_strobe[1] & gain_selected)),
-      .test_enable(test_en),
-      .gated_clk(gain_high_clk)
-    );
-
-    always_ff @(posedge heat_low_clk) begin
+    always_ff @(posedge heat_clk) begin
       if (rst) begin
         heat_low <= '0;
-      end else begin
+      end else if (heat_low_load) begin
         heat_low <= apb_pwdata[7:0];
       end
     end
 
-    always_ff @(posedge heat_high_clk) begin
+    always_ff @(posedge heat_clk) begin
       if (rst) begin
         heat_high <= '0;
-      end else begin
+      end else if (heat_high_load) begin
         heat_high <= apb_pwdata[15:8];
       end
     end
 
-    always_ff @(posedge gain_low_clk) begin
+    always_ff @(posedge gain_clk) begin
       if (rst) begin
         gain_low <= UNITY_GAIN[7:0];
-      end else begin
+      end else if (gain_low_load) begin
         gain_low <= apb_pwdata[7:0];
       end
     end
 
-    always_ff @(posedge gain_high_clk) begin
+    always_ff @(posedge gain_clk) begin
       if (rst) begin
         gain_high <= UNITY_GAIN[13:8];
-      end else begin
+      end else if (gain_high_load) begin
         gain_high <= apb_pwdata[13:8];
       end
     end
