@@ -4,16 +4,38 @@ set memory_masters {fakeram7_64x28 fakeram_256x64 fakeram_256x128}
 
 set_thread_count $::env(NUM_THREADS)
 
-# slow corner, every threshold voltage that synthesis maps to
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# every threshold voltage that synthesis maps to; the slow corner alone up to placement,
+# the slow and fast ones together from the clock tree on (LAYOUT_CORNERS)
+set corners slow
+if {[info exists ::env(LAYOUT_CORNERS)]} {
+  set corners $::env(LAYOUT_CORNERS)
 }
-foreach master $memory_masters {
-  read_liberty $lib_dir/$master.lib
+set corner_process {slow SS typical TT fast FF}
+set corner_options {}
+set corner_libraries [dict create]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_options [list -corner $corner]
+  }
+  set process [dict get $corner_process $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      dict lappend corner_libraries $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib.gz
+    }
+    dict lappend corner_libraries $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+
+  # the memories have a typical view only, used at every corner
+  foreach master $memory_masters {
+    dict lappend corner_libraries $corner $lib_dir/$master.lib
+  }
+  foreach library [dict get $corner_libraries $corner] {
+    read_liberty {*}$corner_options $library
+  }
 }
 
 # design, from the netlist or from a saved stage

@@ -9,9 +9,19 @@ foreach master {fakeram7_64x28 fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only: the supply grid would hide them
+# cells and macros only, since the supply grid would hide them; PICTURE_LAYERS names layers whose
+# signal wires are shown, with the supply nets still left out
+set shown {}
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  set shown $::env(PICTURE_LAYERS)
+}
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+  if {$layer ni $shown} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+if {$shown ne ""} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 save_image -width 1600 {*}$options $::env(PICTURE_PNG)
