@@ -346,8 +346,8 @@ frame start:
   legal,
 - it has exactly 2,160 lines,
 - every line has exactly 2,560 DE cycles,
-- every line but the first starts at least 32 cycles after the last DE cycle
-  of the line before.
+- every line but the first follows at least 32 cycles with DE low after the
+  last DE cycle of the line before.
 
 A VSYNC rise while DE is high ends the line there and makes the frame illegal.
 The sequence runs only after a legal frame (section `Blanking sequence`_).
@@ -468,7 +468,10 @@ A line whose first DE comes before its fill has finished has unspecified
 gains. That happens only when the horizontal blanking is shorter than 32
 cycles, when the first DE comes in cycles 0 to 31 of the frame, or when it
 comes in cycles 12,577 to 12,608 after a completed sequence. All other gains
-are exact. A first DE during pass 6 therefore gives line 0 the old map, from
+are exact. A short horizontal blanking can also cut the residue buffer's
+write-back of the line before, so the output pixels from such a line to the
+next frame start are unspecified where their residues depend on it (with
+dithering off, residues are zero and only the gains are affected). A first DE during pass 6 therefore gives line 0 the old map, from
 the fill at the frame start, and the later lines the new map. An abandoned or
 skipped sequence leaves the whole frame on the old map.
 
