@@ -5,6 +5,10 @@ THREADS := 4
 
 SYNTH_TOOL := gatesyn
 PNR := laypnr -threads $(THREADS) -exit -no_splash
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it; the bound is the
+# layout's CTS_MAX_SKEW
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
