@@ -25,8 +25,7 @@ puts "clock: $swapped clock gates now $::env(CTS_CLOCK_GATE)"
 # for the tree builder was left out: the tree builder does not balance the gated branches below a
 # trunk's taps, and this block has over a hundred clock gates, while its own tree stays well under
 # the insertion limit
-clock_tree_synthesis -buf_list [split $::env(CTS_BUFFERS)] -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -buf_list [split $::env(CTS_BUFFERS)] -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_ARGS)
 report_cts
 
 # port budgets now count from the mean arrival at the registers

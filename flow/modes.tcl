@@ -7,8 +7,8 @@ foreach corner $corners {
   define_scene shift_$corner -mode shift -liberty [dict get $corner_libraries $corner]
 }
 
-# repair works on the mode of commands alone, so hold is repaired in each mode in turn; the kit's
-# delay cells are barred with its other weak sizes, but take a third fewer cells here
+# hold is repaired in each mode in turn, since the scan ports' paths are timed in the shift mode
+# alone; the kit's delay cells are barred with its other weak sizes, but take a third fewer cells here
 proc repair_hold {} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
   foreach mode {func shift} {

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# global route
+# global route; overflow that its iterations cannot remove stops the run
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
@@ -33,7 +33,8 @@ write_db $layout_dir/global_route.odb
 # the routes are judged here: detailed routing starts only near timing closure
 set setup_miss [expr {-[worst_slack -max -scene slow]}]
 if {$setup_miss > $::env(ROUTE_SETUP_MISS)} {
-  error "setup at the slow corner misses by $setup_miss ps on the global routes, more than $::env(ROUTE_SETUP_MISS) ps"
+  error [format "setup at the slow corner misses by %.1f ps on the global routes, more than %s ps" \
+    $setup_miss $::env(ROUTE_SETUP_MISS)]
 }
 
 # fill and decap go in ahead of the detailed route, because the decap cells' M1 would
