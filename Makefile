@@ -19,7 +19,7 @@ BENCH_TOP := $(call json_field,bench top)
 BENCH_FILES := $(call json_field,bench files)
 SIM_FILES := $(RTL_FILES) sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: FORCE synth equiv early bench sim ci
+.PHONY: FORCE synth equiv early bench sim ci signoff
 FORCE:
 
 include tools/tools.mk
@@ -43,6 +43,17 @@ early: $(EARLY_INPUT)
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff_bench
+
+# whole sign-off from this checkout: layout to GDS and views, the sign-off command, the own checks
+SIGNOFF_DIR ?= build/signoff_full
+
+signoff:
+	$(MAKE) finish gds views
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR) && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc
+	$(MAKE) own-checks
+	$(MAKE) own-checks-bad
+	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
 
 ci:
 	$(MAKE) bench
