@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Slack is setup on
+pix_clk at SS in ps (ideal clocks before the tree, propagated and extracted
+after it), hold is the worst hold slack at any corner, overflow is global
+placement's final overflow or global route's, and DRC counts the router's
+violations. The records beside this file give the diagnosis of each run that
+decided something.
+
+======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
+run      source       points     stage            WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   cell area um2 record
+======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
+synth-1  working tree 17, 33, 65 synthesis        -88.6     n/a       n/a       n/a        n/a   4,823 (33)    first_synthesis.rst
+place-1  working tree 33         placement        -39.6     -87.5     n/a       0.099 (GP) n/a   5,527         first_synthesis.rst
+route-1  working tree 33         GDS, sign-off    +39.7     0         +2.2      0 (GR)     0     5,995         first_full_pass.rst
+route-2  working tree 65 (trial) routing          +23.1     0         +9.1      0 (GR)     0     n/a           first_full_pass.rst
+synth-2  a8a219a      65         synthesis        -74.3     -2,838    n/a       n/a        n/a   6,044         first_synthesis.rst
+place-2  a8a219a      65         placement        -11.2     -32.5     n/a       0.099 (GP) n/a   6,826         (CI run)
+======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
+
+Synthesis slack is the synthesis tool's own report with wire loads by
+fan-out; its layout-aware estimate called every run met. The working-tree
+runs came before the first commits of the files they used, so they name no
+commit. place-2 is the CI flow in a clean clone (``bash .ci/run``), which
+passed in 5 minutes 36 seconds: bench 14 of 14 items, the floorplan check and
+its bad case, the equivalence proof of the placed scan netlist, and the early
+sign-off check on the placed DEF.
