@@ -47,10 +47,13 @@ bench:
 # whole sign-off from this checkout: layout to GDS and views, the sign-off command, the own checks
 SIGNOFF_DIR ?= build/signoff_full
 
+SIGNOFF_RECORD ?= --record
+
 signoff:
+	$(MAKE) synth
 	$(MAKE) finish gds views
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF_RUN) --out $(SIGNOFF_DIR) && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc
+	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad
 	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
