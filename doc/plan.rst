@@ -666,22 +666,27 @@ The macros cover 10,094.6 um2: three of 14.63 x 6.00 um, six of
 16.72 x 42.00 um and four of 16.72 x 84.00 um. A planning estimate of
 7,500 um2 of cells gives a core of about 33,200 um2, or 223 x 149 um.
 
-.. list-table:: Outline, from the first synthesis
+.. list-table:: Outline, from the synthesis at 65 points (runs, place-2, commit a8a219a)
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - ``CURVE_POINTS``
-     - not yet synthesized
-   * - Standard cells (count, area)
-     - not yet synthesized
+     - 65
+   * - Standard cells, synthesized
+     - 39,404 cells
+   * - Standard cell area, flops at scan size
+     - 6,825.9 um2
    * - Core width x height
-     - not yet synthesized
+     - 219.888 x 145.800 um (32,059.7 um2)
    * - Die width x height
-     - not yet synthesized
+     - 224.208 x 150.120 um (33,657.9 um2)
    * - Utilization
-     - not yet synthesized
+     - 52.78%
+
+These figures are not yet frozen. They become the fixed outline at RTL
+freeze.
 
 
 Resets
