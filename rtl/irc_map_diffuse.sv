@@ -312,8 +312,10 @@ module irc_map_diffuse
   end
 
   always_ff @(posedge clk) begin
-    if (filtered_zone.valid) begin
-      collected[16*filtered_zone.col[1:0] +: 16] <= filtered;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (filtered_zone.valid && filtered_zone.col[1:0] == 2'(lane)) begin
+        collected[16*lane +: 16] <= filtered;
+      end
     end
   end
 

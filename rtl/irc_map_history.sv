@@ -193,8 +193,10 @@ module irc_map_history
 
   always_ff @(posedge clk) begin
     gain_index <= (history_scaled[31:16] != '0) ? 16'hffff : history_scaled[15:0];
-    if (stage[7].valid) begin
-      history_collected[32*stage[7].lane +: 32] <= history_next;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stage[7].valid && stage[7].lane == 2'(lane)) begin
+        history_collected[32*lane +: 32] <= history_next;
+      end
     end
   end
 
@@ -226,8 +228,10 @@ module irc_map_history
   assign gain_write = stage[STAGES].valid & (stage[STAGES].lane == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (stage[STAGES-1].valid) begin
-      gain_collected[16*stage[STAGES-1].lane +: 16] <= {2'b00, gain};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stage[STAGES-1].valid && stage[STAGES-1].lane == 2'(lane)) begin
+        gain_collected[16*lane +: 16] <= {2'b00, gain};
+      end
     end
   end
 

@@ -263,8 +263,12 @@ module irc_map_scan
 
   // collect the word of each slot
   always_ff @(posedge clk) begin
-    if (stage[5].valid) begin
-      collected[stage[5].slot][16*stage[5].lane +: 16] <= heat;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stage[5].valid && stage[5].slot == 2'(slot) && stage[5].lane == 2'(lane)) begin
+          collected[slot][16*lane +: 16] <= heat;
+        end
+      end
     end
   end
 
