@@ -41,8 +41,9 @@ EARLY_DIR ?= build/signoff_early
 early: $(EARLY_INPUT)
 	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out $(EARLY_DIR)
 
+# function checks of every landing; coverage and mutants count from RTL freeze on
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # whole sign-off from this checkout: layout to GDS and views, the sign-off command, the own checks
 SIGNOFF_DIR ?= build/signoff_full
