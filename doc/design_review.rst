@@ -80,8 +80,9 @@ covering test passes is recorded with the runs, not here. A cover marked
      - Leak limited to 0 to 16, saturating history sum, gain curve on
        h >> leak, heat curve on the 12-bit zone mean.
      - test=extremes (all-4095 and all-0 frames, top and bottom curve
-       segments, leak 0 and 16). A proof of the saturating sum, which only a
-       cut-short pass 6 can reach, is open.
+       segments, leak 0 and 16). With the leak held to 16 the history sum
+       cannot pass 2^32 - 1, so the RTL keeps no saturation on it; a proof of
+       that bound is open, and only the rescale after a leak change saturates.
      - fixed
    * - R6
      - The throughput figure asked for 10,000 cycles of continuous DE, which
@@ -120,8 +121,9 @@ covering test passes is recorded with the runs, not here. A cover marked
      - medium
      - Clock gate enables forced on in reset. Port qualifiers close on the
        asynchronously asserted synchronizer output.
-     - test=reset_pixel (in blanking), test=reset_apb (bus idle). The
-       four-state reset simulation is open.
+     - test=reset_pixel (in blanking), test=reset_apb (bus idle), and the
+       four-state reset check ``scripts/reset_x_check.py`` on the RTL, the
+       synthesized and the routed netlist.
      - fixed
    * - R10
      - Flush on the north edge, an SRAM clock pin is 42 to 84 um from the
@@ -130,8 +132,9 @@ covering test passes is recorded with the runs, not here. A cover marked
      - medium
      - Control pins face the logic. Each SRAM is clocked by a dedicated gate at
        the pin, balanced as a sink.
-     - ``scripts/check_floorplan.py`` (pin side). The layout's clock script
-       (insertion, skew, SRAM clock-pin slew) is open.
+     - ``scripts/check_floorplan.py`` (pin side) and the clock check
+       ``scripts/clock_report.tcl`` (insertion, skew and SRAM clock-pin slew at
+       each corner and mode).
      - fixed
    * - R11
      - The outline was to be sized at 33 points and ``CURVE_POINTS`` chosen
