@@ -17,6 +17,7 @@ route-1  working tree 33         GDS, sign-off    +39.7     0         +2.2      
 route-2  working tree 65 (trial) routing          +23.1     0         +9.1      0 (GR)     0     n/a           first_full_pass.rst
 synth-2  a8a219a      65         synthesis        -74.3     -2,838    n/a       n/a        n/a   6,044         first_synthesis.rst
 place-2  a8a219a      65         placement        -11.2     -32.5     n/a       0.099 (GP) n/a   6,826         (CI run)
+release  5334db3      65         GDS, sign-off    +37.0     0         +9.3      4 tr. (GR) 0     7,561         release_5334db3.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -25,4 +26,6 @@ runs came before the first commits of the files they used, so they name no
 commit. place-2 is the CI flow in a clean clone (``bash .ci/run``), which
 passed in 5 minutes 36 seconds: bench 14 of 14 items, the floorplan check and
 its bad case, the equivalence proof of the placed scan netlist, and the early
-sign-off check on the placed DEF.
+sign-off check on the placed DEF. The release row's cell area counts taps
+and hold buffers, and its overflow is the 4 tracks that global routing left
+on 4 gcell edges, which detailed routing resolved.

@@ -93,8 +93,8 @@ block has 39,417 cells, 10,727 flops, 36 clock gates and 15,901.7 um2 with
 the SRAMs, 2.8% SLVT. That is 21% below the 50,000 cells of the estimate, so
 no value of ``CURVE_POINTS`` comes within 15% of it. Nothing was padded and no
 function was cut. The count per unit below comes from synthesizing each unit
-alone with the same script and a 1.0 ns clock (``gatesyn tools/synth.tcl
--top UNIT``, see tools/), so it adds up to a little more than the flat run,
+alone with the same synthesis script and a 1.0 ns clock (``tools/synth.tcl``
+with the unit as its top), so it adds up to a little more than the flat run,
 where logic is shared across unit boundaries.
 
 ================ ======= ====== ========== =============================================
