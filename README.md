@@ -18,12 +18,10 @@ scaled to 800 pixels wide with ImageMagick.
 
 ## Status
 
-The base revision is **not signed off**. Open items stand in
-`signoff/pending` with their figures.
-
-The base revision is laid out, routed and streamed to GDS, and every check
-of the sign-off command that finished on it passed except those listed as
-open below. RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`).
+The base revision is **not signed off**. It is laid out, routed and streamed
+to GDS, and every check of the sign-off command that finished on it passed
+except those listed as open below, which stand in `signoff/pending` with
+their figures. RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`).
 The figures come from the release run: `make signoff` in a clean clone at
 commit 5334db3 of the flow and RTL (`runs/release_5334db3.rst`), unless a row
 says otherwise. That run was stopped during its mutant check, after every
@@ -39,7 +37,7 @@ been recorded yet.
 | input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | sign-off `sdc` |
 | pix_clk insertion delay | <= 350 ps | 283.4 ps at SS with 5% OCV, in both modes; SRAM clock pins 276 ps | own clock check |
 | pix_clk skew | <= 80 ps | 25.7 ps at SS, 17.5 ps at TT, 16.1 ps at FF | own clock check |
-| 3.33% (1,565 of 46,977 cells) share of cells | <= 28% | 3.33% (1,565 of 46,977 cells) | own 3.33% (1,565 of 46,977 cells) check |
+| SLVT share of cells | <= 28% | 3.33% (1,565 of 46,977 cells) | own SLVT check |
 | throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | bench, workload run |
 | frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | bench, workload run |
 | pixel in to pixel out | <= 6 cycles | 6 cycles | bench, workload run |
