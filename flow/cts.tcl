@@ -23,7 +23,7 @@ puts "clock: $swapped clock gates now $::env(CTS_CLOCK_GATE)"
 # one tree per clock from its port; each SRAM is clocked through its own gate at the macro, so the
 # tree balances these gates as ordinary sinks next to the registers. A trunk on M6 and M7 with taps
 # for the tree builder was left out: the tree builder does not balance the gated branches below a
-# trunk's taps, and this block has over a hundred clock gates, while its own tree stays well under
+# trunk's taps, and this block has 36 clock gates (13 of them at the SRAMs), while its own tree stays well under
 # the insertion limit
 clock_tree_synthesis -buf_list [split $::env(CTS_BUFFERS)] -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_ARGS)
 report_cts
