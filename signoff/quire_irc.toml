@@ -2,6 +2,10 @@ include = "signoff/quire_irc.limits.toml"
 name = "quire_irc-$variant"
 design = "designs/$variant.json"
 
+# the routed netlist simulates about ten times slower than the synthesized one, and its
+# workload run alone takes over half an hour, so every time-out is tripled
+patience = 3
+
 [vars]
 variant = "base"
 
