@@ -62,7 +62,7 @@ Closed:
   fill, GDS and the hand-off views, from `make signoff`. The functional and
   shift modes meet setup and hold at SS, TT and FF on the extracted layout.
 - The own checks: clock insertion and skew, scan shift through every chain,
-  no unknown output after reset, 3.33% (1,565 of 46,977 cells) share, and the floorplan and scan rules,
+  no unknown output after reset, SLVT share, and the floorplan and scan rules,
   each seen to fail on its bad input under `tests/cases/`.
 
 Open:
@@ -116,7 +116,7 @@ fixed lanes (commit 5334db3), which every tool reads alike.
 | `tests/` | the SRAM model bench and bad inputs of the project's own checks (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, and their make stages |
-| `scripts/` | the floorplan check, the clock, scan-shift, reset and 3.33% (1,565 of 46,977 cells) checks, pictures and the GDS merge |
+| `scripts/` | the floorplan check, the clock, scan-shift, reset and SLVT checks, pictures and the GDS merge |
 | `signoff/` | the sign-off configuration, the specification's limits and the own checks' make stages |
 | `designs/` | the design description of each revision |
 | `doc/` | the specification, the port and register interface, integration notes and the design review |
@@ -150,7 +150,7 @@ command's early check on the placed DEF.
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make finish gds views` | clock tree, routing, fill, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off run with `--record`, and the own checks with their bad cases |
-| `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, 3.33% (1,565 of 46,977 cells) share |
+| `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make equiv` | equivalence of a netlist against the RTL |
 
 Make `build/` a link to a folder outside the checkout before building.
