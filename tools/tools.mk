@@ -78,6 +78,27 @@ sim: FORCE
 	  $(SIM_CELLS) $(SIM_FILES) $(BENCH_FILES) +test=$(TEST) +seed=$(SEED) 2>&1 | tee $(SIM_DIR)/$(TEST).log
 	tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
+# memory models against their bench, and against a model that ORs its writes
+MEMORY_MODEL_DIR := build/memory_models
+MEMORY_MODELS := sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
+
+memory-models: FORCE
+	mkdir -p $(MEMORY_MODEL_DIR)
+	$(SIM_TOOL) sim --threads $(THREADS) --top sram_models_tb --seed 1 $(MEMORY_MODELS) tests/sram_models_tb.sv \
+	  > $(MEMORY_MODEL_DIR)/models.log 2>&1 || { tail -20 $(MEMORY_MODEL_DIR)/models.log; exit 1; }
+	grep -E '^sram models: ' $(MEMORY_MODEL_DIR)/models.log
+	grep -qx 'PASS' $(MEMORY_MODEL_DIR)/models.log
+
+memory-models-bad: FORCE
+	mkdir -p $(MEMORY_MODEL_DIR)
+	sed -f tests/cases/ram_model_or_write.sed sim/irc_ram_model.v > $(MEMORY_MODEL_DIR)/or_write.v
+	! cmp -s sim/irc_ram_model.v $(MEMORY_MODEL_DIR)/or_write.v
+	$(SIM_TOOL) sim --threads $(THREADS) --top sram_models_tb --seed 1 \
+	  $(patsubst sim/irc_ram_model.v,$(MEMORY_MODEL_DIR)/or_write.v,$(MEMORY_MODELS)) tests/sram_models_tb.sv \
+	  > $(MEMORY_MODEL_DIR)/or_write.log 2>&1 || true
+	grep -E '^sram models: [0-9]+ reads checked, [1-9][0-9]* wrong' $(MEMORY_MODEL_DIR)/or_write.log
+	grep -qx 'FAIL' $(MEMORY_MODEL_DIR)/or_write.log
+
 endif
 
 # project's own scan shift and reset checks: the simulator in four states without
