@@ -17,7 +17,7 @@ json_field = $(shell python3 -c 'import functools, json, sys; v = functools.redu
 RTL_FILES := $(call json_field,files)
 BENCH_TOP := $(call json_field,bench top)
 BENCH_FILES := $(call json_field,bench files)
-SIM_FILES := $(RTL_FILES) sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
+SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
 .PHONY: FORCE synth equiv early bench sim ci signoff
 FORCE:
@@ -61,6 +61,7 @@ signoff:
 
 ci:
 	$(MAKE) bench
+	$(MAKE) memory-models memory-models-bad
 	$(MAKE) synth
 	$(if $(CI_LAYOUT_TARGETS),$(MAKE) $(CI_LAYOUT_TARGETS))
 	$(MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST) EQUIV_NAME=ci

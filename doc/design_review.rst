@@ -45,7 +45,9 @@ covering test passes is recorded with the runs, not here. A cover marked
        write and give unknown read data except after a read, named as the
        macros' models for sign-off.
      - ``tests/sram_models_tb.sv`` (one word rewritten with complementary
-       data). test=history (maps rewritten in place over several frames).
+       data), run by ``make memory-models`` in CI, which also shows it
+       failing on a model that ORs its writes. test=history (maps rewritten
+       in place over several frames).
      - fixed
    * - R3
      - With separate centre, edge and corner weights, row r - 1 is needed as

@@ -4,7 +4,7 @@ LAYOUT_DIR ?= build/layout
 OWN_DIR := build/own_checks
 OWN_CASES := $(OWN_DIR)/cases
 OWN_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-OWN_MEMORY_MODELS := sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
+OWN_MEMORY_MODELS := sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
 # limits of the Quire-IRC specification: insertion delay and skew in section Derived budgets,
 # the SLVT share in section Floorplan and clocking, the chain count in section Scan and clock gating

@@ -24,15 +24,15 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x28"
-model = ["sim/fakeram7_64x28.v"]
+model = ["sim/irc_ram_model.v", "sim/fakeram7_64x28.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/irc_ram_model.v", "sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/irc_ram_model.v", "sim/fakeram_256x128.v"]
 
 [[crossing]]
 scheme = "reset"
