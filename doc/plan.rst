@@ -845,8 +845,12 @@ and the two windows in the west and centre, the history pair in the centre,
 and the residue pair at the east end beside the dither logic. The multipliers
 and output registers fill the east end next to ``vout_*``. Macros sit flush
 with the core's north or south edge on the manufacturing grid, so that no
-short rows are left beside them. The dither region is placed at lower density
-to leave room for the ECO.
+short rows are left beside them. The dither unit is placed at lower density
+to leave room for the ECO. Its registers and the logic cones into them (about
+2,200 cells) are padded by two sites on each side in global placement only.
+The legalizer then packs them without the padding, which leaves whole free
+sites among them. Over 4 um bins that hold dither cells, the placed
+utilization falls from 33% to 28%.
 
 The pixel clock enters at the south-west corner, where the pixel PLL sits. A
 trunk of large LVT buffers runs east from the corner on M6 and M7 with a

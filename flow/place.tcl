@@ -1,8 +1,49 @@
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
+# dither unit: its registers and the logic cones into them
+set sequential_masters {^(DFF|SDF|ICG|DHL|DLL|fakeram)}
+set dither_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match u_dither.* [$inst getName]]} {
+    dict set dither_cells [$inst getName] $inst
+  }
+}
+set frontier [dict values $dither_cells]
+while {$frontier ne ""} {
+  set inst [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {[$driver isOutputSignal] && ![dict exists $dither_cells [$source getName]]
+          && ![regexp $sequential_masters [[$source getMaster] getName]]} {
+        dict set dither_cells [$source getName] $source
+        lappend frontier $source
+      }
+    }
+  }
+}
+puts "place: [dict size $dither_cells] dither cells padded by $::env(DITHER_PADDING) sites in global placement"
+
+# the dither unit is spread by padding its cells in global placement only, so that the
+# legalizer leaves whole free sites beside the diffusion loop for the black-level ECO
+dict for {name inst} $dither_cells {
+  dpl::set_padding_inst $inst $::env(DITHER_PADDING) $::env(DITHER_PADDING)
+}
+
 # ideal clocks: no tree yet, so the placer times against zero latency
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach name [dict keys $dither_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 write_def $layout_dir/4_global_place.def
 
 source [file dirname [info script]]/scan_stitch.tcl
