@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: area and pins against the floorplan,
 budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Rows R1 to R11 come from the review of the first
-architecture. Rows R12 to R16 come from the review of the changed
+architecture. Rows R12 to R17 come from the reviews of the changed
 architecture. Each fix is now part of the Quire-IRC specification.
 
 Status "fixed" means that the specification carries the fix. Whether a
@@ -193,6 +193,19 @@ covering test passes is recorded with the runs, not here. A cover marked
      - medium
      - CTRL.HOLD. Frame starts copy nothing while it is set.
      - test=history (HOLD across a curve update), test=registers.
+     - fixed
+   * - R17
+     - The planned trunk on M6 and M7 hands the tree builder only its tap
+       nets. The builder then balances the nets it is given and not the
+       gated branches below them, and this block has 36 clock gates, 13 of
+       them at the SRAMs.
+     - medium
+     - No trunk. The tree builder builds one tree from the south-west
+       clock pin, with clock wires estimated on M5 and LVT buffers, and
+       balances the clock gates as sinks. Its latency to the east end stays
+       under the 350 ps cap.
+     - Own clock check (insertion delay, skew and SRAM clock pins at each
+       corner and mode on the routed layout).
      - fixed
 
 The review also recorded three points that are not faults. The clock

@@ -22,7 +22,7 @@ pclk is asynchronous to pix_clk. In scan shift both clocks run at the shift
 rate.
 
 The pixel clock pin is on the south edge at the west end, so the PLL output
-reaches the block's clock trunk with the shortest wire. The insertion delay
+reaches the root of the block's clock tree with the shortest wire. The insertion delay
 cap and skew of the block's tree are given in the Quire-IRC specification,
 section Derived budgets, and the chip's tree balances against that cap.
 

@@ -852,11 +852,12 @@ The legalizer then packs them without the padding, which leaves whole free
 sites among them. Over 4 um bins that hold dither cells, the placed
 utilization falls from 33% to 28%.
 
-The pixel clock enters at the south-west corner, where the pixel PLL sits. A
-trunk of large LVT buffers runs east from the corner on M6 and M7 with a
-non-default rule, and the tree below it is built on the trunk's tap nets by
-the clock tree builder. The 13 SRAM clock gates are sinks of the register
-tree. pclk enters at the north window and drives the register file and the
+The pixel clock enters at the south-west corner, where the pixel PLL sits. The
+clock tree builder builds one tree from that pin with LVT buffers, with clock
+wires estimated on M5, and balances the 36 clock gates as sinks of the
+register tree, the 13 SRAM clock gates among them. A trunk on M6 and M7 was
+planned first and left out, because the builder would balance only its tap
+nets and not the gated branches below them (design review, R17). pclk enters at the north window and drives the register file and the
 pclk side of the configuration transfer.
 
 Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2
