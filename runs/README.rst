@@ -29,3 +29,7 @@ its bad case, the equivalence proof of the placed scan netlist, and the early
 sign-off check on the placed DEF. The release row's cell area counts taps
 and hold buffers, and its overflow is the 4 tracks that global routing left
 on 4 gcell edges, which detailed routing resolved.
+
+``gatesim_speed.rst`` records why the routed netlist simulates about ten
+times slower than the synthesized one in the sign-off command's gate-level
+checks, from netlists of every layout stage.
