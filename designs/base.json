@@ -48,7 +48,6 @@
       "+test=reset_both +seed=1",
       "+test=reset_handshake",
       "+test=geometry",
-      "+test=early_de",
       "+test=extremes",
       "+test=history"
     ]

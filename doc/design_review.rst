@@ -185,7 +185,7 @@ covering test passes is recorded with the runs, not here. A cover marked
        frame start, and again at completion only before the first DE, never
        during a line. An abandoned frame uses the old map. A first DE during
        pass 6 gives line 0 the old map and later lines the new one.
-     - test=early_de, test=history.
+     - test=extremes (first DE at cycles 11,000 and 9,000), test=history.
      - fixed
    * - R16
      - A frame start during a multi-register curve update loads a mix of old

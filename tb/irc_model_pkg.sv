@@ -18,6 +18,7 @@ package irc_model_pkg;
   localparam longint COPY_WINDOW = 256;
 
   localparam int UNITY = 8192;
+  localparam int MAX_POINTS = 65;
   localparam longint HISTORY_MAX = 64'h0000_0000_FFFF_FFFF;
 
   typedef enum int {
@@ -35,8 +36,8 @@ package irc_model_pkg;
     bit [8:0] w_edge;
     bit [8:0] w_corner;
     bit [4:0] leak;
-    bit [15:0] heat_points[$];
-    bit [13:0] gain_points[$];
+    bit [15:0] heat_points[MAX_POINTS];
+    bit [13:0] gain_points[MAX_POINTS];
   } irc_config_t;
 
   function automatic irc_config_t reset_config(int curve_points);
@@ -49,11 +50,9 @@ package irc_model_pkg;
     cfg.w_edge = 9'd0;
     cfg.w_corner = 9'd0;
     cfg.leak = 5'd0;
-    cfg.heat_points.delete();
-    cfg.gain_points.delete();
-    for (int i = 0; i < curve_points; i++) begin
-      cfg.heat_points.push_back(16'd0);
-      cfg.gain_points.push_back(14'd8192);
+    for (int i = 0; i < MAX_POINTS; i++) begin
+      cfg.heat_points[i] = 16'd0;
+      cfg.gain_points[i] = (i < curve_points) ? 14'd8192 : 14'd0;
     end
     return cfg;
   endfunction
@@ -352,10 +351,6 @@ package irc_model_pkg;
     endfunction
 
     function void load_shadows(irc_config_t shadows);
-      if (shadows.heat_points.size() != curve_points || shadows.gain_points.size() != curve_points) begin
-        $fatal(1, "irc_model: configuration curves have %0d and %0d points, expected %0d",
-               shadows.heat_points.size(), shadows.gain_points.size(), curve_points);
-      end
       cfg = shadows;
       if (cfg.leak > 16) begin
         cfg.leak = 5'd16;

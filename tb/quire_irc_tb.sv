@@ -9,6 +9,7 @@ module quire_irc_tb;
   localparam real STATUS_LATENCY = 300.0;
   localparam real FC_SETTLE = 600.0;
   localparam int RELEASE_IDLE = 64;
+  localparam int CLOSED_EDGES = 4;
   localparam int MAX_HOLD_CYCLES = 40;
   localparam int MAX_REPORTS = 30;
 
@@ -137,6 +138,7 @@ module quire_irc_tb;
   longint pairs_open = 0;
   int unsigned prng_state = 32'h1234_5678;
   bit pix_clk_run = 1'b1;
+  bit pclk_run = 1'b1;
 
   function automatic int unsigned rand32();
     prng_state = prng_state ^ (prng_state << 13);
@@ -342,6 +344,7 @@ module quire_irc_tb;
   int pix_reset_request = 0;
   bit pix_reset_traffic = 1'b0;
   int pix_idle_left = 0;
+  int pix_closed_left = 0;
   bit pix_checks_on = 1'b0;
   bit pix_in_reset = 1'b0;
   realtime pix_reset_time = 0.0;
@@ -401,8 +404,8 @@ module quire_irc_tb;
   bit [8:0] r_w_edge = 9'd0;
   bit [8:0] r_w_corner = 9'd0;
   bit [4:0] r_leak = 5'd0;
-  bit [15:0] r_heat[$];
-  bit [13:0] r_gain[$];
+  bit [15:0] r_heat[MAX_POINTS];
+  bit [13:0] r_gain[MAX_POINTS];
 
   // status record: a bit may read 0 while st_lo is set and 1 while st_hi is set
   bit st_lo[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
@@ -457,11 +460,9 @@ module quire_irc_tb;
     r_w_edge = 9'd0;
     r_w_corner = 9'd0;
     r_leak = 5'd0;
-    r_heat.delete();
-    r_gain.delete();
-    for (int i = 0; i < curve_points; i++) begin
-      r_heat.push_back(16'd0);
-      r_gain.push_back(14'd8192);
+    for (int i = 0; i < MAX_POINTS; i++) begin
+      r_heat[i] = 16'd0;
+      r_gain[i] = (i < curve_points) ? 14'd8192 : 14'd0;
     end
   endfunction
 
@@ -1130,6 +1131,13 @@ module quire_irc_tb;
     end
     if (pix_idle_left > 0) begin
       pix_idle_left--;
+
+      // the port ignores its first samples after the release
+      if (pix_closed_left > 0) begin
+        de = 1'(rand32());
+        hs = 1'(rand32());
+        vs = 1'(rand32());
+      end
       return;
     end
     if (seg_q.size() == 0) begin
@@ -1205,11 +1213,12 @@ module quire_irc_tb;
     if (previous_reset_n !== 1'b1 && pix_rst_n === 1'b1) begin
       pix_in_reset = 1'b0;
       pix_release_time = $realtime;
+      pix_closed_left = CLOSED_EDGES;
       -> pix_release_event;
     end
 
     gen_next(de, hs, vs, p0, p1);
-    if (pix_release_time > $realtime - RELEASE_IDLE * period_ns && (de || vs || hs) && pix_rst_n)
+    if (pix_release_time > $realtime - RELEASE_IDLE * period_ns && (de || vs || hs) && pix_rst_n && pix_closed_left == 0)
       bench_error("pixel traffic within the idle time after a pixel reset");
     vin_de = de;
     vin_hsync = hs;
@@ -1217,14 +1226,14 @@ module quire_irc_tb;
     vin_pix0 = p0;
     vin_pix1 = p1;
 
-    if (pix_rst_n && vs && !last_vin_vsync) begin
+    if (pix_rst_n && pix_closed_left == 0 && vs && !last_vin_vsync) begin
       port_fs_time = $realtime;
       line_in_frame = -1;
     end
-    last_vin_vsync = pix_rst_n ? vs : 1'b0;
-    if (de && !prev_vin_de)
+    last_vin_vsync = (pix_rst_n && pix_closed_left == 0) ? vs : 1'b0;
+    if (de && !prev_vin_de && pix_closed_left == 0)
       line_in_frame++;
-    prev_vin_de = de;
+    prev_vin_de = de && pix_closed_left == 0;
 
     // outputs of this cycle
     if (pix_checks_on && previous_reset_n === 1'b0) begin
@@ -1235,8 +1244,8 @@ module quire_irc_tb;
       report_mismatch($sformatf("cycle %0d: vout_pix not zero with vout_de low (pix0 %h pix1 %h)", pix_cycle, vout_pix0, vout_pix1));
 
     if (models_on) begin
-      // the port is closed in the cycle in which the reset asserts
-      if (pix_rst_n === 1'b1)
+      // the port is closed in the cycle in which the reset asserts and for the first samples after the release
+      if (pix_rst_n === 1'b1 && pix_closed_left == 0)
         models_step(de, hs, vs, p0, p1);
       else
         models_step(1'b0, 1'b0, 1'b0, p0, p1);
@@ -1274,6 +1283,8 @@ module quire_irc_tb;
     end
     prev_vin_de_meas = de;
     prev_out_de = vout_de === 1'b1;
+    if (pix_closed_left > 0)
+      pix_closed_left--;
     -> pix_tick;
   endtask
 
@@ -1348,11 +1359,16 @@ module quire_irc_tb;
 
   function automatic int gain_shape(int shape, int i);
     int last = curve_points - 1;
+    int value;
     case (shape)
       0: return 6000 + (6000 * i) / last + int'(mix(i + 101) % 700);
       1: return 12000 - (7000 * i) / last;
       2: return (i <= 1) ? 0 : ((i >= last - 1) ? 16383 : int'(mix(i + 7) % 16384));
-      default: return 8192 + ((i % 2 == 0) ? 1500 : -1500);
+      default: begin
+        // zig-zag, with the low bits clear on even points and set on odd ones, so that a stuck bit shows
+        value = 8192 + ((i % 2 == 0) ? 1500 : -1500) + int'(mix(i + 41) % 256) - 128;
+        return (i % 2 == 0) ? (value & ~15) : (value | 15);
+      end
     endcase
   endfunction
 
@@ -1440,10 +1456,9 @@ module quire_irc_tb;
     real cycles;
     case (name)
       "workload": cycles = 6.2e6;
-      "early_de": cycles = 12.0e6;
       "history": cycles = 17.6e6;
-      "extremes": cycles = 6.8e6;
-      "geometry": cycles = 6.3e6;
+      "extremes": cycles = 11.8e6;
+      "geometry": cycles = 6.0e6;
       default: cycles = 1.5e6;
     endcase
     return cycles * period_ns + 3.0e6;
@@ -1458,7 +1473,6 @@ module quire_irc_tb;
       "reset_both": run_reset_both();
       "reset_handshake": run_reset_handshake();
       "geometry": run_geometry();
-      "early_de": run_early_de();
       "extremes": run_extremes();
       "history": run_history();
       default: fail({"unknown run name ", test_name});
@@ -1549,6 +1563,7 @@ module quire_irc_tb;
     int id;
     int geom_before;
     int m1;
+    int m2;
     bring_up();
     read_all_registers();
 
@@ -1675,6 +1690,32 @@ module quire_irc_tb;
     expect_status(ST_GEOM, 1'b1, "write one to clear of the other bits");
     apb_write(A_STATUS, 32'h0000_00F8);
     expect_status(ST_GEOM, 1'b0, "write one to clear");
+    apb_read_check(A_FRAME_COUNT);
+
+    // pclk stopped across a frame start: missed transfer, old shadows kept, then write one to clear
+    m2 = new_mark();
+    apb_write(A_IRQ_EN, 32'h4);
+    apb_write(A_CTRL, {27'd0, CTRL_COMP});
+    push_idle(600);
+    push_idle(100, m2);
+    push_frame(3, 40, 40, 300, NOISE, 5);
+    push_frame(3, 40, 40, 300, NOISE, 6);
+    push_idle(400);
+    wait_mark(m2);
+    fs_plan = FS_NO_COPY;
+    pclk_run = 1'b0;
+    wait_pix(500);
+    pclk_run = 1'b1;
+    wait_stream_done();
+    expect_status(ST_MISSED, 1'b1, "frame start with pclk stopped");
+    wait_pclk(3);
+    if (irq !== 1'b1)
+      fail("IRQ low with XFER_MISSED set and enabled");
+    apb_write(A_STATUS, 32'h0000_0004);
+    expect_status(ST_MISSED, 1'b0, "write one to clear of XFER_MISSED");
+    wait_pclk(3);
+    if (irq !== 1'b0)
+      fail("IRQ stays high after XFER_MISSED was cleared");
     apb_read_check(A_FRAME_COUNT);
     read_all_registers();
   endtask
@@ -2158,9 +2199,15 @@ module quire_irc_tb;
     expect_status(ST_GEOM, 1'b1, "short lines");
     apb_write(A_STATUS, 32'h8);
 
-    // vsync rising while DE is high
+    // judged on their own before the cut
     push_frame_start(400);
     push_line(0, LINE_PAIRS, 32, RICH, 4);
+    wait_stream_done();
+    expect_count("geometry errors after long lines", models[primary].geom_error_count - geom_before, 3);
+    expect_status(ST_GEOM, 1'b1, "long lines");
+    apb_write(A_STATUS, 32'h8);
+
+    // vsync rising while DE is high
     push_seg(1000, 1'b1, 1'b0, 1'b0, 1, 0, RICH, 4, 0);
     push_seg(8, 1'b1, 1'b0, 1'b1, 1, 1000, RICH, 4, 0);
     push_seg(100, 1'b1, 1'b0, 1'b0, 1, 1008, RICH, 4, 0);
@@ -2168,16 +2215,16 @@ module quire_irc_tb;
     push_line(1, 300, 40, RICH, 5);
     push_idle(100);
     wait_stream_done();
-    expect_count("geometry errors after long lines and the cut", models[primary].geom_error_count - geom_before, 4);
-    expect_status(ST_GEOM, 1'b1, "long lines, line cut by vsync");
+    expect_count("geometry errors after the cut", models[primary].geom_error_count - geom_before, 4);
+    expect_status(ST_GEOM, 1'b1, "line cut by vsync");
     apb_write(A_STATUS, 32'h8);
 
     // a full frame with one horizontal blanking of 31 cycles
     push_frame_start(LEGAL_VBLANK);
     for (int y = 0; y < FRAME_LINES; y++)
-      push_line(y, LINE_PAIRS, (y == 1000) ? 31 : LEGAL_HBLANK, RICH, 6);
+      push_line(y, LINE_PAIRS, (y == FRAME_LINES - 2) ? 31 : LEGAL_HBLANK, RICH, 6);
     push_idle(64);
-    push_frame(100, LINE_PAIRS, LEGAL_HBLANK, LEGAL_VBLANK, RICH, 7);
+    push_frame(4, LINE_PAIRS, LEGAL_HBLANK, LEGAL_VBLANK, RICH, 7);
     push_idle(100);
     wait_stream_done();
     expect_count("geometry errors after the short blanking", models[primary].geom_error_count - geom_before, 6);
@@ -2190,9 +2237,10 @@ module quire_irc_tb;
     read_all_registers();
   endtask
 
-  // first DE before and during pass 6
+  // extreme codes, curve limits, saturation, R3 weights on lone hot zones at the borders, dither off;
+  // the second frame's first DE comes while pass 6 runs (completes, line 0 on the old map), the third's before pass 6 (abandon)
 
-  task automatic run_early_de();
+  task automatic run_extremes();
     int second_mark = new_mark();
     int third_mark = new_mark();
     int line_mark = new_mark();
@@ -2201,65 +2249,6 @@ module quire_irc_tb;
     bit [13:0] gains[27][64];
     int differ = 0;
     int moved = 0;
-    bring_up();
-    apb_write(A_IRQ_EN, 32'hF);
-    write_heat_curve(1);
-    write_gain_curve(1);
-    write_config(CTRL_COMP | CTRL_DITHER | CTRL_SEQ, 8'd150, 9'd128, 9'd32, 9'd0, 5'd1);
-    done_before = models[primary].seq_done_count;
-    abandoned_before = models[primary].seq_abandoned_count;
-
-    // a legal frame; the next starts at cycle 11,000 while pass 6 runs; the one after at 9,000, before pass 6
-    push_idle(1000);
-    push_legal_frame(LEGAL_VBLANK, RICH, 1);
-    push_idle(64);
-    push_legal_frame(11000, RICH, 2, second_mark);
-    push_idle(64);
-    push_legal_frame(9000, RICH, 3, third_mark, 160, line_mark, 150);
-    push_idle(64);
-    push_frame(2, 300, 40, 400, NOISE, 4);
-    push_idle(200);
-
-    wait_mark(third_mark);
-    expect_count("sequences completed with a first DE at cycle 11,000", models[primary].seq_done_count - done_before, 1);
-    expect_count("sequences abandoned before the frame with a first DE at 9,000", models[primary].seq_abandoned_count - abandoned_before, 0);
-    if (!models[primary].gain_valid)
-      fail("early_de: the reference model has no valid gain after the completed sequence");
-    for (int r = 0; r < 27; r++)
-      for (int c = 0; c < 64; c++) begin
-        gains[r][c] = models[primary].gain_map(r, c);
-        if (gains[r][c] != 14'd8192)
-          moved++;
-      end
-    if (moved < 100)
-      fail("early_de: the completed sequence left the gain map nearly flat, line 0 shows nothing");
-    expect_status(ST_DONE, 1'b1, "first DE at cycle 11,000");
-
-    wait_mark(line_mark);
-    expect_count("sequences abandoned by a first DE at cycle 9,000", models[primary].seq_abandoned_count - abandoned_before, 1);
-    expect_count("sequences completed in all", models[primary].seq_done_count - done_before, 1);
-    for (int r = 0; r < 27; r++)
-      for (int c = 0; c < 64; c++)
-        if (models[primary].gain_map(r, c) != gains[r][c])
-          differ++;
-    if (differ != 0)
-      fail("early_de: the reference model changed its map in an abandoned sequence");
-    expect_status(ST_ABANDONED, 1'b1, "first DE at cycle 9,000");
-    wait_stream_done();
-
-    // clear, then a pixel reset must report nothing
-    apb_write(A_STATUS, 32'hF);
-    settle_status();
-    pixel_reset(MIN_RESET_NS);
-    settle_status();
-    read_all_registers();
-  endtask
-
-  // extreme codes, curve limits, saturation, R3 weights on lone hot zones at the borders, dither off
-
-  task automatic run_extremes();
-    int line_mark = new_mark();
-    int done_before;
     int low = 0;
     int high = 0;
     bring_up();
@@ -2270,29 +2259,61 @@ module quire_irc_tb;
     end
     write_config(CTRL_COMP | CTRL_SEQ, 8'd0, 9'd128, 9'd32, 9'd0, 5'd0);
     done_before = models[primary].seq_done_count;
+    abandoned_before = models[primary].seq_abandoned_count;
 
     push_idle(1000);
     push_legal_frame(LEGAL_VBLANK, EXTREME, 1);
     push_idle(64);
-    push_legal_frame(LEGAL_VBLANK, EXTREME, 2, 0, 400, line_mark, 20);
+    push_legal_frame(11000, EXTREME, 2, second_mark);
+    push_idle(64);
+    push_legal_frame(9000, EXTREME, 3, third_mark, 160, line_mark, 150);
     push_idle(64);
     push_frame(2, 300, 40, 400, NOISE, 4);
     push_idle(200);
 
-    wait_mark(line_mark);
-    expect_count("sequences completed", models[primary].seq_done_count - done_before, 1);
+    // dither back on from the third frame
+    wait_mark(second_mark);
+    wait_pix(2000);
+    apb_write(A_CTRL, {27'd0, CTRL_COMP | CTRL_DITHER | CTRL_SEQ});
+
+    wait_mark(third_mark);
+    expect_count("sequences completed with a first DE at cycle 11,000", models[primary].seq_done_count - done_before, 1);
+    expect_count("sequences abandoned before the frame with a first DE at 9,000", models[primary].seq_abandoned_count - abandoned_before, 0);
+    if (!models[primary].gain_valid)
+      fail("extremes: the reference model has no valid gain after the completed sequence");
     for (int r = 0; r < 27; r++)
       for (int c = 0; c < 64; c++) begin
-        if (models[primary].gain_map(r, c) == 14'(16383 - gain_shape(2, 0)))
+        gains[r][c] = models[primary].gain_map(r, c);
+        if (gains[r][c] != 14'd8192)
+          moved++;
+        if (gains[r][c] == 14'(16383 - gain_shape(2, 0)))
           high++;
-        if (models[primary].gain_map(r, c) == 14'(16383 - gain_shape(2, curve_points - 1)))
+        if (gains[r][c] == 14'(16383 - gain_shape(2, curve_points - 1)))
           low++;
       end
     $display("extremes: %0d zones at the top of the gain curve, %0d at the bottom", high, low);
     if (high == 0 || low == 0)
       fail("extremes: the gain map does not reach both ends of the gain curve");
+    if (moved < 100)
+      fail("extremes: the completed sequence left the gain map nearly flat, line 0 shows nothing");
+    expect_status(ST_DONE, 1'b1, "first DE at cycle 11,000");
+
+    wait_mark(line_mark);
+    expect_count("sequences abandoned by a first DE at cycle 9,000", models[primary].seq_abandoned_count - abandoned_before, 1);
+    expect_count("sequences completed in all", models[primary].seq_done_count - done_before, 1);
+    for (int r = 0; r < 27; r++)
+      for (int c = 0; c < 64; c++)
+        if (models[primary].gain_map(r, c) != gains[r][c])
+          differ++;
+    if (differ != 0)
+      fail("extremes: the reference model changed its map in an abandoned sequence");
+    expect_status(ST_ABANDONED, 1'b1, "first DE at cycle 9,000");
     wait_stream_done();
-    expect_status(ST_DONE, 1'b1, "extremes sequence");
+
+    // clear, then a pixel reset must report nothing
+    apb_write(A_STATUS, 32'hF);
+    settle_status();
+    pixel_reset(MIN_RESET_NS);
     settle_status();
     read_all_registers();
   endtask
@@ -2311,7 +2332,9 @@ module quire_irc_tb;
     bring_up();
     apb_write(A_IRQ_EN, 32'hF);
     write_heat_curve(1);
-    write_gain_curve(0);
+
+    // a zig-zag gain curve, so that a step of one in the heat moves the gain
+    write_gain_curve(3);
     write_config(CTRL_COMP | CTRL_DITHER | CTRL_SEQ, 8'd180, 9'd200, 9'd20, 9'd6, 5'd0);
     done_before = models[primary].seq_done_count;
 
@@ -2342,7 +2365,7 @@ module quire_irc_tb;
     for (int r = 0; r < 27; r++)
       for (int c = 0; c < 64; c++)
         gains[0][r][c] = models[primary].gain_map(r, c);
-    write_gain_curve(0, 0, half);
+    write_gain_curve(3, 0, half);
     write_heat_curve(1, 0, half);
     apb_write(A_LEAK, 32'd16);
     apb_write(A_CTRL, {27'd0, CTRL_COMP | CTRL_DITHER | CTRL_SEQ});
@@ -2386,7 +2409,7 @@ module quire_irc_tb;
       fail("history: the gain map is flat, the run shows nothing");
 
     // a new gain curve and dither off, loaded over a skipped sequence: the map stays
-    write_gain_curve(3);
+    write_gain_curve(0);
     apb_write(A_CTRL, {27'd0, CTRL_COMP | CTRL_SEQ});
     wait_mark(line_marks[5]);
     expect_count("sequences after the skipped one", models[primary].seq_done_count - done_before, 3);
@@ -2468,8 +2491,11 @@ module quire_irc_tb;
       end
       begin
         // the APB driver runs on each falling edge, the checker a quarter period later
-        #(3.3);
+        // every pclk event falls on a pixel clock edge, so that the APB side adds no time steps
+        #(3.5);
         forever begin
+          while (!pclk_run)
+            #(PCLK_PERIOD);
           pclk = 1'b1;
           #(PCLK_PERIOD / 2.0);
           pclk = 1'b0;
