@@ -112,6 +112,45 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 [power]
 workload = "test=workload"
 
+# each SRAM's power for IR, active at 1 GHz, as the specification gives it; the fakeram Liberty has none
+macro_mw.fakeram7_64x28 = 0.6
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 3.0
+
+# feed points under an assumed bump array of 50 um pitch per rail, one point a bump on the
+# rail's M9 strap; the rows of both rails are 50 um apart and their columns alternate every 25 um
+sources.VDD = [
+  ["M9", 11.76, 25.0],
+  ["M9", 61.76, 25.0],
+  ["M9", 111.76, 25.0],
+  ["M9", 161.76, 25.0],
+  ["M9", 211.76, 25.0],
+  ["M9", 11.76, 75.0],
+  ["M9", 61.76, 75.0],
+  ["M9", 111.76, 75.0],
+  ["M9", 161.76, 75.0],
+  ["M9", 211.76, 75.0],
+  ["M9", 11.76, 125.0],
+  ["M9", 61.76, 125.0],
+  ["M9", 111.76, 125.0],
+  ["M9", 161.76, 125.0],
+  ["M9", 211.76, 125.0],
+]
+sources.VSS = [
+  ["M9", 33.16, 25.0],
+  ["M9", 83.16, 25.0],
+  ["M9", 133.16, 25.0],
+  ["M9", 183.16, 25.0],
+  ["M9", 33.16, 75.0],
+  ["M9", 83.16, 75.0],
+  ["M9", 133.16, 75.0],
+  ["M9", 183.16, 75.0],
+  ["M9", 33.16, 125.0],
+  ["M9", 83.16, 125.0],
+  ["M9", 133.16, 125.0],
+  ["M9", 183.16, 125.0],
+]
+
 [[goal]]
 figure = "bench_frame_gpixels_per_s"
 min = 1.91
