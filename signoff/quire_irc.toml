@@ -112,7 +112,8 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 [power]
 workload = "test=workload"
 
-# each SRAM's power for IR, active at 1 GHz, as the specification gives it; the fakeram Liberty has none
+# each SRAM's power for IR, active at 1 GHz, as the specification gives it; it is added to the
+# small clock-pin energy that the fakeram Liberty holds, so the macros' share is slightly high
 macro_mw.fakeram7_64x28 = 0.6
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
