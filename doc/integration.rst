@@ -131,8 +131,12 @@ estimates, because the SRAM Liberty has a typical view only.
      -
      - 25.8 mW
 
-The standard-cell power comes from sign-off with the activity of the workload
-run of the testbench, and is not yet available.
+The sign-off power check of the second full pass gave 35.5 mW at TT with the
+activity of the testbench's workload run. The standard cells take 6.8 mW of
+it (clock tree 1.7 mW, registers 3.4 mW, other logic 1.7 mW). The SRAMs take
+28.7 mW, the figures above plus the clock-pin energy of their Liberty. Both
+are estimates, because the SRAM views are typical only and the activity
+leaves out glitches.
 
 The supplies are VDD and VSS, with the block's pins on M9 over an M8 and M9
 mesh. The static IR drop limit inside the block, and the bump array assumed for

@@ -18,6 +18,7 @@ route-2  working tree 65 (trial) routing          +23.1     0         +9.1      
 synth-2  a8a219a      65         synthesis        -74.3     -2,838    n/a       n/a        n/a   6,044         first_synthesis.rst
 place-2  a8a219a      65         placement        -11.2     -32.5     n/a       0.099 (GP) n/a   6,826         (CI run)
 release  5334db3      65         GDS, sign-off    +37.0     0         +9.3      4 tr. (GR) 0     7,561         release_5334db3.rst
+second   9ee6e21      65         GDS, sign-off    +45.2     0         +7.8      6 tr. (GR) 0     7,393         second_full_pass.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by

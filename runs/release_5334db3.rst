@@ -6,8 +6,9 @@ synthesis at 65 points, floorplan to GDS and views, the whole sign-off run,
 then the own checks. It was the first run on the 65-point RTL with the
 register file gated by bank, the crossing bounds starting at registers and
 the map words written lane by lane. The run was stopped during its mutant
-check, after every other check had reported, so it gave no verdict and wrote
-no runs/signoff.csv. The mutant check passed on the same RTL and bench in
+check, after every other check had reported, so its verdict was FAIL with
+the mutant check in error, and the runs/signoff.csv that it wrote in its
+clone was not committed. The mutant check passed on the same RTL and bench in
 the CI flow (53 mutants, 3 survivors within the bars). Of the checks that
 reported, only gatesim, power and ir failed, and they are now listed as
 pending; goals and record had not run.
