@@ -34,3 +34,7 @@ on 4 gcell edges, which detailed routing resolved.
 ``gatesim_speed.rst`` records why the routed netlist simulates about ten
 times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
+
+``signoff.csv`` holds the figures of the run on record. The sign-off command
+writes it with ``--record``, as ``make signoff`` runs it, and it is committed
+as written.
