@@ -18,7 +18,9 @@ route-2  working tree 65 (trial) routing          +23.1     0         +9.1      
 synth-2  a8a219a      65         synthesis        -74.3     -2,838    n/a       n/a        n/a   6,044         first_synthesis.rst
 place-2  a8a219a      65         placement        -11.2     -32.5     n/a       0.099 (GP) n/a   6,826         (CI run)
 release  5334db3      65         GDS, sign-off    +37.0     0         +9.3      4 tr. (GR) 0     7,561         release_5334db3.rst
+record-1 e3689fc      65         sign-off stopped +31.3     0         +9.0      n/a        0     n/a           (below)
 second   9ee6e21      65         GDS, sign-off    +45.2     0         +7.8      6 tr. (GR) 0     7,393         second_full_pass.rst
+ir-2     9ee6e21      65         power and IR     n/a       n/a       n/a       n/a        n/a   n/a           second_full_pass.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -38,3 +40,11 @@ checks, from netlists of every layout stage.
 ``signoff.csv`` holds the figures of the run on record. The sign-off command
 writes it with ``--record``, as ``make signoff`` runs it, and it is committed
 as written.
+
+record-1 was ``make signoff`` at e3689fc, the release layout without the
+dither padding. Its workload passed on the routed netlist with the tripled
+time-outs and its power check passed, and it was stopped after two hours,
+once the second full pass had started, so it has no verdict and no record of
+its own. Its slack is the layout flow's own report after fill. ir-2 repeated
+the power and IR checks of the second pass's layout with each bump fed at
+five points over its pad; its figures are in the second pass's record.

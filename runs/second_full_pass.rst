@@ -7,11 +7,11 @@ own checks and their bad cases. The sign-off command read the pending list of
 that commit, which holds gatesim alone. A separate power and IR run on the same
 layout showed the IR miss while this run was going, and its row was added to
 the pending list afterwards (commit b717ad8), so this run reports IR as a
-failure, not as an open item. The layout is the RTL-freeze netlist
-with three changes since the release run at 5334db3: the dither unit is
-placed at lower density for the ECO, the IR analysis is fed under an assumed
-bump array, and the testbench has nine shorter runs. Verdict: SIGNOFF FAIL, from the IR check alone, with gatesim open on the
-pending list. The run took 3 hours 50 minutes, most of it in gatesim on the
+failure, not as an open item. The layout is the RTL-freeze netlist with
+three changes since the release run at 5334db3: the dither unit is placed at
+lower density for the ECO, the IR analysis is fed under an assumed bump
+array, and the testbench has nine shorter runs. Verdict: SIGNOFF FAIL, from
+the IR check alone, with gatesim open on the pending list. The run took 3 hours 50 minutes, most of it in gatesim on the
 routed netlist (13,000 s) and the mutant check, which waited for it.
 
 What changed and why
@@ -97,8 +97,7 @@ from all ones: workload, registers, the four reset runs and geometry (geometry
 took 1,887 s a start). The extremes run, two legal frames and 11.7 million
 cycles, gave no verdict within the 60-minute time-out from any start (the
 command's message names the untripled 20 minutes, but the runs were stopped
-after about 60), and the
-history run was not started after it. At the 3 us/s of the routed netlist the
+after about 60), and the history run was not started after it. At the 3 us/s of the routed netlist the
 two runs need about 65 and 95 minutes. The synthesized netlist passed every
 run from every start. The pending row for gatesim stands with these figures.
 
