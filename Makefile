@@ -19,12 +19,15 @@ BENCH_TOP := $(call json_field,bench top)
 BENCH_FILES := $(call json_field,bench files)
 SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: FORCE synth equiv early bench sim ci signoff
+.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff
 FORCE:
 
 include tools/tools.mk
 
-SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# the sign-off command's own parallel jobs (simulations, mutants); the layout keeps THREADS,
+# so that its results repeat
+SIGNOFF_JOBS ?= 12
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 -include flow/layout.mk
 -include signoff/own_checks.mk
 
@@ -59,8 +62,20 @@ signoff:
 	$(MAKE) own-checks-bad
 	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
 
+# the function checks run beside the models' bench, synthesis, placement and the proof, which
+# take THREADS cores; the bench's log is shown once both are done
+CI_BENCH_LOG := build/ci_bench.log
+
 ci:
-	$(MAKE) bench
+	mkdir -p build
+	$(MAKE) bench > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
+	  layout=0; $(MAKE) ci-layout || layout=$$?; \
+	  function=0; wait $$bench || function=$$?; \
+	  cat $(CI_BENCH_LOG); \
+	  echo "ci: function checks exit $$function, layout checks exit $$layout"; \
+	  test $$function -eq 0 -a $$layout -eq 0
+
+ci-layout:
 	$(MAKE) memory-models memory-models-bad
 	$(MAKE) synth
 	$(if $(CI_LAYOUT_TARGETS),$(MAKE) $(CI_LAYOUT_TARGETS))
