@@ -41,15 +41,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=history",
+      "+test=extremes",
+      "+test=geometry",
       "+test=workload",
+      "+test=reset_handshake",
+      "+test=reset_apb",
       "+test=registers",
       "+test=reset_pixel",
-      "+test=reset_apb",
-      "+test=reset_both +seed=1",
-      "+test=reset_handshake",
-      "+test=geometry",
-      "+test=extremes",
-      "+test=history"
+      "+test=reset_both +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

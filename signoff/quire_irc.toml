@@ -2,9 +2,9 @@ include = "signoff/quire_irc.limits.toml"
 name = "quire_irc-$variant"
 design = "designs/$variant.json"
 
-# the routed netlist simulates about ten times slower than the synthesized one, and its
-# workload run alone takes over half an hour, so every time-out is tripled
-patience = 3
+# the routed netlist simulates at about 2.5 us/s, so that the history run (17.5 million pixel
+# cycles) takes close to two hours on it; every time-out is therefore eight times the default
+patience = 8
 
 [vars]
 variant = "base"
