@@ -89,9 +89,90 @@ Units
 
 ``CURVE_POINTS`` in ``irc_pkg`` sets the number of points of each curve. It is
 2^K + 1, with K of 4, 5 or 6 (17, 33 or 65 points), so that the segment index
-is a bit field. It is set after the first full synthesis to the value whose
-cell count is nearest 50,000, and the outline is sized from the synthesis at
-that value. Throughput does not depend on it.
+is a bit field. It was set after the first full synthesis to the value whose
+cell count is nearest 50,000, which is 65, and the outline is sized from the
+synthesis at that value. Throughput does not depend on it.
+
+Size
+~~~~
+
+The planning estimate of about 50,000 cells assumed about 7,500 um2 of cells.
+At 65 points the function needs 39,341 standard cells and 13 SRAMs after
+synthesis, with 10,727 flops and 36 clock gates, and no larger value of
+``CURVE_POINTS`` is allowed, so this is the planned size. Scan insertion, the
+clock tree, buffering and timing repair bring the placed block to about
+46,600 cells. The sign-off ceiling on cells is 80,000, twice the planned size
+rounded up. Nothing is added to reach the estimate and no function is cut.
+
+The count per unit comes from synthesizing each unit alone with the same
+script and a 1.0 ns clock, so it adds up to a little more than the flat
+synthesis, where logic is shared across unit boundaries.
+
+.. list-table:: Cells per unit at 65 points
+   :header-rows: 1
+   :widths: 22 12 10 12 44
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - What sets the count
+   * - ``irc_map_seq``
+     - 11,339
+     - 2,700
+     - 1,686.9
+     - Six passes, the gain curve, 16x8 and 16x9 products, per-pass copies
+       of the configuration
+   * - ``irc_apb_regs``
+     - 8,042
+     - 2,036
+     - 1,134.5
+     - Two curves of 65 points, with byte-lane loads
+   * - ``irc_cfg_xfer``
+     - 6,414
+     - 2,136
+     - 909.9
+     - The pixel-domain shadows of both curves
+   * - ``irc_gain_interp``
+     - 6,035
+     - 1,796
+     - 937.9
+     - 64 vertical gains of a line, horizontal blend
+   * - ``irc_gain_apply``
+     - 2,670
+     - 366
+     - 389.4
+     - Six 12 x 14 multipliers
+   * - ``irc_dither``
+     - 2,572
+     - 782
+     - 385.3
+     - Residue window, the one-cycle loop
+   * - ``irc_heat_lut``
+     - 2,056
+     - 288
+     - 300.5
+     - The heat curve
+   * - ``irc_luma``
+     - 892
+     - 208
+     - 141.2
+     - BT.709 products
+   * - ``irc_zone_stats``
+     - 767
+     - 210
+     - 109.4
+     - Zone sums and the division by 6,400
+   * - ``irc_input``
+     - 458
+     - 140
+     - 63.9
+     - Counters and the geometry check
+   * - ``irc_output``
+     - 191
+     - 63
+     - 26.8
+     - Output registers
 
 
 Pixel pipeline
@@ -675,7 +756,7 @@ The macros cover 10,094.6 um2: three of 14.63 x 6.00 um, six of
    * - ``CURVE_POINTS``
      - 65
    * - Standard cells, synthesized
-     - 39,404 cells
+     - 39,404 cells (39,341 at RTL freeze)
    * - Standard cell area, flops at scan size
      - 6,825.9 um2
    * - Core width x height
@@ -685,8 +766,8 @@ The macros cover 10,094.6 um2: three of 14.63 x 6.00 um, six of
    * - Utilization
      - 52.78%
 
-These figures are not yet frozen. They become the fixed outline at RTL
-freeze.
+The outline was fixed at RTL freeze with these figures, and the sign-off
+limits hold the die area at 33,658.1 um2.
 
 
 Resets
