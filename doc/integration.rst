@@ -139,10 +139,21 @@ are estimates, because the SRAM views are typical only and the activity
 leaves out glitches.
 
 The supplies are VDD and VSS, with the block's pins on M9 over an M8 and M9
-mesh. The static IR drop limit inside the block, and the bump array assumed for
-its analysis, are given in the Quire-IRC specification, section Floorplan and
-clocking. That limit is the block's share. The drop from the bumps to the
-block's M9 pins adds to it and must be budgeted at the chip level.
+mesh of 1.8 um straps at 10 um per rail. The static IR drop limit inside the
+block is 3% per rail, and it is met only under the bump array that its
+analysis assumes (the Quire-IRC specification, section Power grid). The top
+level must therefore provide:
+
+* bumps of each rail on a square pitch of 50 um or less over the block, with
+  the two rails' columns 25 um apart and rows at y = 25, 75 and 125 um of the
+  block's outline, or a denser array,
+* a pad of at least 16 um square under each bump, joined by V9 over its whole
+  area to the block's M9 straps of its rail, with VDD pads centred at
+  x = 14.16 + 50i um and VSS pads at x = 39.16 + 50i um of the outline.
+
+With that array the block drops 1.43% on VDD and 1.01% on VSS at 35.5 mW.
+That limit is the block's share. The drop from the bumps to the block's M9
+pins adds to it and must be budgeted at the chip level.
 
 
 Pins and routing

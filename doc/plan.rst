@@ -941,15 +941,91 @@ planned first and left out, because the builder would balance only its tap
 nets and not the gated branches below them (design review, R17). pclk enters at the north window and drives the register file and the
 pclk side of the configuration transfer.
 
-Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2
-rails, straps on M5 and M6, M5 straps over the macros that join their M4
-supply stripes, and a mesh on M8 and M9. Short M7 straps under the mesh join
-M6 to M8, and the via arrays use the cut pitches that the design rules
-require. The supply pins are on M9. Static IR drop must stay within 3% per
-rail. It is analysed with feed points under an assumed bump array of 50 um
-pitch per rail, because the top-level bump map is not given.
+Signals route on M1 to M7. M8 and M9 carry power, with the supply pins on
+M9. SLVT cells are held to 28% of all cells. LVT is not restricted.
 
-SLVT cells are held to 28% of all cells. LVT is not restricted.
+Power grid
+~~~~~~~~~~
+
+The grid is sized from the block's current. On the workload the block draws
+35.5 mW at TT (second full pass), or 50.7 mA on each rail at 0.7 V. The SRAMs
+take 25.8 mW of it by the figures that the specification gives for IR, so
+that half of the current flows into the north and south rows of macros. The
+limit is 21 mV per rail (3%). The grid is planned for 18.9 mV (2.7%), because
+the ECO revision keeps this grid and adds cells beside the diffusion loop.
+
+The top level's bump map is not given, so the block assumes a flip-chip
+array. The bumps of each rail stand on a 50 um square pitch, the columns of
+the two rails 25 um apart, in rows at y = 25, 75 and 125 um, each with a
+16 um square pad. VDD bumps are at x = 14.16 + 50i um and VSS bumps at
+x = 39.16 + 50i um, so that each pad is centred on a strap of the other rail
+and covers two M9 straps of its own. A pad is joined through V9 to every
+strap of its rail under it, so its current enters each of those straps along
+the 16 um of the pad and not at one point. The IR analysis models a pad by
+five feed points 4 um apart on each such strap. The integration notes state
+the array as a requirement on the top level.
+
+A layer of straps of width w at pitch p per rail conducts like a sheet of
+Rs p / w along the straps. Rs is about 0.4 ohm per square on M5 to M9 in
+this kit, so M8 and M9 are no better conductors than the layers below, and
+only their width and pitch make them the mesh. A bump feeds a 50 x 50 um
+cell, 3.8 mA at the mean current density. Across the M8 and M9 mesh, the
+drop from a pad of effective radius a to the edge of that cell (radius
+R = 28 um) is about I Rs p / (2 pi w) (ln(R / a) - 1/2).
+
+.. list-table:: Grid layers and their planned share of the drop
+   :header-rows: 1
+   :widths: 14 14 22 14 36
+
+   * - Layer
+     - Direction
+     - Width at pitch per rail
+     - Sheet (ohm/sq)
+     - Planned drop
+   * - M9
+     - Vertical
+     - 1.8 um at 10 um
+     - 2.2
+     - M9 and M8 together: 1.0 mV from the pads (3.9 mV if each bump
+       entered at one point)
+   * - M8
+     - Horizontal
+     - 1.8 um at 10 um
+     - 2.2
+     - See M9
+   * - M7
+     - Vertical
+     - 0.544 um at 25 um
+     - 18
+     - M7, M6 and M5 together: 2.0 mV, spreading from each M7 and M8
+       crossing (25 x 10 um) into the straps below
+   * - M6
+     - Horizontal
+     - 0.288 um at 5.4 um
+     - 7.5
+     - See M7
+   * - M5
+     - Vertical
+     - 0.12 um at 5.4 um, 2.16 um over macros
+     - 18
+     - See M7. Over a 256 x 128 SRAM (4.3 mA) about 2 mV more
+   * - M1, M2
+     - Horizontal
+     - Rails
+     - 
+     - 0.2 mV
+
+The estimate is 5.2 mV (0.7%) with the pads, and 8.1 mV (1.2%) if each bump
+entered its strap at one point. The sign-off analysis of the layout reads
+10.0 mV (1.43%) on VDD and 7.1 mV (1.01%) on VSS with the pads, and 13.5 mV
+(1.93%) and 8.0 mV (1.14%) from one point a bump, with the worst VDD point at
+the window SRAM in the south row, where the current of the macro row gathers
+(run record, grid for IR). The same analysis read 3.44% on VDD from one point
+a bump with the earlier mesh of 1.6 um straps at 25 um. The width of M8 and M9 is held under the
+design rules' 2 um maximum, and the two rails' straps stand 3.2 um apart. M8
+to M9 crossings carry arrays of V8 at a 0.3 um cut pitch (36 cuts), and M6 to
+M7 and M7 to M8 use a 0.078 um cut pitch, as the via spacing rules require.
+M7 is a signal layer, so its straps stay short and sparse.
 
 
 Scan and clock gating

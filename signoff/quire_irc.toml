@@ -118,38 +118,39 @@ macro_mw.fakeram7_64x28 = 0.6
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
 
-# feed points under an assumed bump array of 50 um pitch per rail, one point a bump on the
-# rail's M9 strap; the rows of both rails are 50 um apart and their columns alternate every 25 um
+# feed points of the assumed bump array (specification, section Power grid): 16 um pads on a
+# 50 um pitch per rail, each modelled by five points on each of the two straps under it; the
+# list is printed by scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 11.76, 25.0],
-  ["M9", 61.76, 25.0],
-  ["M9", 111.76, 25.0],
-  ["M9", 161.76, 25.0],
-  ["M9", 211.76, 25.0],
-  ["M9", 11.76, 75.0],
-  ["M9", 61.76, 75.0],
-  ["M9", 111.76, 75.0],
-  ["M9", 161.76, 75.0],
-  ["M9", 211.76, 75.0],
-  ["M9", 11.76, 125.0],
-  ["M9", 61.76, 125.0],
-  ["M9", 111.76, 125.0],
-  ["M9", 161.76, 125.0],
-  ["M9", 211.76, 125.0],
+  ["M9", 9.16, 17.0], ["M9", 9.16, 21.0], ["M9", 9.16, 25.0], ["M9", 9.16, 29.0], ["M9", 9.16, 33.0], ["M9", 19.16, 17.0], ["M9", 19.16, 21.0], ["M9", 19.16, 25.0], ["M9", 19.16, 29.0], ["M9", 19.16, 33.0],
+  ["M9", 9.16, 67.0], ["M9", 9.16, 71.0], ["M9", 9.16, 75.0], ["M9", 9.16, 79.0], ["M9", 9.16, 83.0], ["M9", 19.16, 67.0], ["M9", 19.16, 71.0], ["M9", 19.16, 75.0], ["M9", 19.16, 79.0], ["M9", 19.16, 83.0],
+  ["M9", 9.16, 117.0], ["M9", 9.16, 121.0], ["M9", 9.16, 125.0], ["M9", 9.16, 129.0], ["M9", 9.16, 133.0], ["M9", 19.16, 117.0], ["M9", 19.16, 121.0], ["M9", 19.16, 125.0], ["M9", 19.16, 129.0], ["M9", 19.16, 133.0],
+  ["M9", 59.16, 17.0], ["M9", 59.16, 21.0], ["M9", 59.16, 25.0], ["M9", 59.16, 29.0], ["M9", 59.16, 33.0], ["M9", 69.16, 17.0], ["M9", 69.16, 21.0], ["M9", 69.16, 25.0], ["M9", 69.16, 29.0], ["M9", 69.16, 33.0],
+  ["M9", 59.16, 67.0], ["M9", 59.16, 71.0], ["M9", 59.16, 75.0], ["M9", 59.16, 79.0], ["M9", 59.16, 83.0], ["M9", 69.16, 67.0], ["M9", 69.16, 71.0], ["M9", 69.16, 75.0], ["M9", 69.16, 79.0], ["M9", 69.16, 83.0],
+  ["M9", 59.16, 117.0], ["M9", 59.16, 121.0], ["M9", 59.16, 125.0], ["M9", 59.16, 129.0], ["M9", 59.16, 133.0], ["M9", 69.16, 117.0], ["M9", 69.16, 121.0], ["M9", 69.16, 125.0], ["M9", 69.16, 129.0], ["M9", 69.16, 133.0],
+  ["M9", 109.16, 17.0], ["M9", 109.16, 21.0], ["M9", 109.16, 25.0], ["M9", 109.16, 29.0], ["M9", 109.16, 33.0], ["M9", 119.16, 17.0], ["M9", 119.16, 21.0], ["M9", 119.16, 25.0], ["M9", 119.16, 29.0], ["M9", 119.16, 33.0],
+  ["M9", 109.16, 67.0], ["M9", 109.16, 71.0], ["M9", 109.16, 75.0], ["M9", 109.16, 79.0], ["M9", 109.16, 83.0], ["M9", 119.16, 67.0], ["M9", 119.16, 71.0], ["M9", 119.16, 75.0], ["M9", 119.16, 79.0], ["M9", 119.16, 83.0],
+  ["M9", 109.16, 117.0], ["M9", 109.16, 121.0], ["M9", 109.16, 125.0], ["M9", 109.16, 129.0], ["M9", 109.16, 133.0], ["M9", 119.16, 117.0], ["M9", 119.16, 121.0], ["M9", 119.16, 125.0], ["M9", 119.16, 129.0], ["M9", 119.16, 133.0],
+  ["M9", 159.16, 17.0], ["M9", 159.16, 21.0], ["M9", 159.16, 25.0], ["M9", 159.16, 29.0], ["M9", 159.16, 33.0], ["M9", 169.16, 17.0], ["M9", 169.16, 21.0], ["M9", 169.16, 25.0], ["M9", 169.16, 29.0], ["M9", 169.16, 33.0],
+  ["M9", 159.16, 67.0], ["M9", 159.16, 71.0], ["M9", 159.16, 75.0], ["M9", 159.16, 79.0], ["M9", 159.16, 83.0], ["M9", 169.16, 67.0], ["M9", 169.16, 71.0], ["M9", 169.16, 75.0], ["M9", 169.16, 79.0], ["M9", 169.16, 83.0],
+  ["M9", 159.16, 117.0], ["M9", 159.16, 121.0], ["M9", 159.16, 125.0], ["M9", 159.16, 129.0], ["M9", 159.16, 133.0], ["M9", 169.16, 117.0], ["M9", 169.16, 121.0], ["M9", 169.16, 125.0], ["M9", 169.16, 129.0], ["M9", 169.16, 133.0],
+  ["M9", 209.16, 17.0], ["M9", 209.16, 21.0], ["M9", 209.16, 25.0], ["M9", 209.16, 29.0], ["M9", 209.16, 33.0], ["M9", 219.16, 17.0], ["M9", 219.16, 21.0], ["M9", 219.16, 25.0], ["M9", 219.16, 29.0], ["M9", 219.16, 33.0],
+  ["M9", 209.16, 67.0], ["M9", 209.16, 71.0], ["M9", 209.16, 75.0], ["M9", 209.16, 79.0], ["M9", 209.16, 83.0], ["M9", 219.16, 67.0], ["M9", 219.16, 71.0], ["M9", 219.16, 75.0], ["M9", 219.16, 79.0], ["M9", 219.16, 83.0],
+  ["M9", 209.16, 117.0], ["M9", 209.16, 121.0], ["M9", 209.16, 125.0], ["M9", 209.16, 129.0], ["M9", 209.16, 133.0], ["M9", 219.16, 117.0], ["M9", 219.16, 121.0], ["M9", 219.16, 125.0], ["M9", 219.16, 129.0], ["M9", 219.16, 133.0],
 ]
 sources.VSS = [
-  ["M9", 33.16, 25.0],
-  ["M9", 83.16, 25.0],
-  ["M9", 133.16, 25.0],
-  ["M9", 183.16, 25.0],
-  ["M9", 33.16, 75.0],
-  ["M9", 83.16, 75.0],
-  ["M9", 133.16, 75.0],
-  ["M9", 183.16, 75.0],
-  ["M9", 33.16, 125.0],
-  ["M9", 83.16, 125.0],
-  ["M9", 133.16, 125.0],
-  ["M9", 183.16, 125.0],
+  ["M9", 34.16, 17.0], ["M9", 34.16, 21.0], ["M9", 34.16, 25.0], ["M9", 34.16, 29.0], ["M9", 34.16, 33.0], ["M9", 44.16, 17.0], ["M9", 44.16, 21.0], ["M9", 44.16, 25.0], ["M9", 44.16, 29.0], ["M9", 44.16, 33.0],
+  ["M9", 34.16, 67.0], ["M9", 34.16, 71.0], ["M9", 34.16, 75.0], ["M9", 34.16, 79.0], ["M9", 34.16, 83.0], ["M9", 44.16, 67.0], ["M9", 44.16, 71.0], ["M9", 44.16, 75.0], ["M9", 44.16, 79.0], ["M9", 44.16, 83.0],
+  ["M9", 34.16, 117.0], ["M9", 34.16, 121.0], ["M9", 34.16, 125.0], ["M9", 34.16, 129.0], ["M9", 34.16, 133.0], ["M9", 44.16, 117.0], ["M9", 44.16, 121.0], ["M9", 44.16, 125.0], ["M9", 44.16, 129.0], ["M9", 44.16, 133.0],
+  ["M9", 84.16, 17.0], ["M9", 84.16, 21.0], ["M9", 84.16, 25.0], ["M9", 84.16, 29.0], ["M9", 84.16, 33.0], ["M9", 94.16, 17.0], ["M9", 94.16, 21.0], ["M9", 94.16, 25.0], ["M9", 94.16, 29.0], ["M9", 94.16, 33.0],
+  ["M9", 84.16, 67.0], ["M9", 84.16, 71.0], ["M9", 84.16, 75.0], ["M9", 84.16, 79.0], ["M9", 84.16, 83.0], ["M9", 94.16, 67.0], ["M9", 94.16, 71.0], ["M9", 94.16, 75.0], ["M9", 94.16, 79.0], ["M9", 94.16, 83.0],
+  ["M9", 84.16, 117.0], ["M9", 84.16, 121.0], ["M9", 84.16, 125.0], ["M9", 84.16, 129.0], ["M9", 84.16, 133.0], ["M9", 94.16, 117.0], ["M9", 94.16, 121.0], ["M9", 94.16, 125.0], ["M9", 94.16, 129.0], ["M9", 94.16, 133.0],
+  ["M9", 134.16, 17.0], ["M9", 134.16, 21.0], ["M9", 134.16, 25.0], ["M9", 134.16, 29.0], ["M9", 134.16, 33.0], ["M9", 144.16, 17.0], ["M9", 144.16, 21.0], ["M9", 144.16, 25.0], ["M9", 144.16, 29.0], ["M9", 144.16, 33.0],
+  ["M9", 134.16, 67.0], ["M9", 134.16, 71.0], ["M9", 134.16, 75.0], ["M9", 134.16, 79.0], ["M9", 134.16, 83.0], ["M9", 144.16, 67.0], ["M9", 144.16, 71.0], ["M9", 144.16, 75.0], ["M9", 144.16, 79.0], ["M9", 144.16, 83.0],
+  ["M9", 134.16, 117.0], ["M9", 134.16, 121.0], ["M9", 134.16, 125.0], ["M9", 134.16, 129.0], ["M9", 134.16, 133.0], ["M9", 144.16, 117.0], ["M9", 144.16, 121.0], ["M9", 144.16, 125.0], ["M9", 144.16, 129.0], ["M9", 144.16, 133.0],
+  ["M9", 184.16, 17.0], ["M9", 184.16, 21.0], ["M9", 184.16, 25.0], ["M9", 184.16, 29.0], ["M9", 184.16, 33.0], ["M9", 194.16, 17.0], ["M9", 194.16, 21.0], ["M9", 194.16, 25.0], ["M9", 194.16, 29.0], ["M9", 194.16, 33.0],
+  ["M9", 184.16, 67.0], ["M9", 184.16, 71.0], ["M9", 184.16, 75.0], ["M9", 184.16, 79.0], ["M9", 184.16, 83.0], ["M9", 194.16, 67.0], ["M9", 194.16, 71.0], ["M9", 194.16, 75.0], ["M9", 194.16, 79.0], ["M9", 194.16, 83.0],
+  ["M9", 184.16, 117.0], ["M9", 184.16, 121.0], ["M9", 184.16, 125.0], ["M9", 184.16, 129.0], ["M9", 184.16, 133.0], ["M9", 194.16, 117.0], ["M9", 194.16, 121.0], ["M9", 194.16, 125.0], ["M9", 194.16, 129.0], ["M9", 194.16, 133.0],
 ]
 
 [[goal]]
