@@ -109,6 +109,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan, so the chains exist only in the layout"
 
+# the design's own hazard: one more register in the pair-to-pair residue recursion
+[[fault]]
+patch = "tests/cases/diffusion_extra_stage.patch"
+fails = "bench:run/test=registers"
+
 [power]
 workload = "test=workload"
 

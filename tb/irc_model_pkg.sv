@@ -222,6 +222,9 @@ package irc_model_pkg;
     longint frame_start_at;
     int frame_lines;
     bit frame_bad;
+    int frame_long_lines;
+    int frame_short_lines;
+    int frame_short_gaps;
     bit frame_de_seen;
     longint last_de_at;
     bit entry_comp_en;
@@ -328,6 +331,9 @@ package irc_model_pkg;
       frame_start_at = 0;
       frame_lines = 0;
       frame_bad = 1'b0;
+      frame_long_lines = 0;
+      frame_short_lines = 0;
+      frame_short_gaps = 0;
       frame_de_seen = 1'b0;
       last_de_at = -1000;
       window_changed = 1'b0;
@@ -516,6 +522,9 @@ package irc_model_pkg;
       frame_start_at = now;
       frame_lines = 0;
       frame_bad = 1'b0;
+      frame_long_lines = 0;
+      frame_short_lines = 0;
+      frame_short_gaps = 0;
       frame_de_seen = 1'b0;
       next_line = 0;
       previous_length = 0;
@@ -534,6 +543,7 @@ package irc_model_pkg;
     function void start_line();
       if (frame_lines > 0 && now - last_de_at - 1 < BLANK_MIN) begin
         frame_bad = 1'b1;
+        frame_short_gaps++;
       end
       frame_lines++;
       in_line = 1'b1;
@@ -553,6 +563,12 @@ package irc_model_pkg;
       int row;
       if (line_cycles != LEGAL_LINE_CYCLES) begin
         frame_bad = 1'b1;
+      end
+      if (line_cycles > LEGAL_LINE_CYCLES) begin
+        frame_long_lines++;
+      end
+      if (line_cycles < LEGAL_LINE_CYCLES) begin
+        frame_short_lines++;
       end
       if (line_y < PANEL_HEIGHT && line_y % ZONE_PITCH == ZONE_PITCH - 1) begin
         row = line_y / ZONE_PITCH;

@@ -1458,7 +1458,7 @@ module quire_irc_tb;
       "workload": cycles = 6.2e6;
       "history": cycles = 17.6e6;
       "extremes": cycles = 11.8e6;
-      "geometry": cycles = 6.0e6;
+      "geometry": cycles = 11.5e6;
       default: cycles = 1.5e6;
     endcase
     return cycles * period_ns + 3.0e6;
@@ -2168,6 +2168,8 @@ module quire_irc_tb;
   task automatic run_geometry();
     int geom_before;
     int done_before;
+    int long_start = new_mark();
+    int long_line = FRAME_LINES / 2;
     bring_up();
     apb_write(A_IRQ_EN, 32'hF);
     write_heat_curve(0);
@@ -2191,21 +2193,32 @@ module quire_irc_tb;
     expect_status(ST_GEOM, 1'b1, "wrong line count");
     apb_write(A_STATUS, 32'h8);
 
-    // long lines
-    push_frame(3, LINE_PAIRS + 1, 32, 400, RICH, 3);
+    // one line one pair too long in a frame that is legal in every other respect
+    push_frame_start(LEGAL_VBLANK, long_start);
+    for (int y = 0; y < FRAME_LINES; y++)
+      push_line(y, (y == long_line) ? LINE_PAIRS + 1 : LINE_PAIRS, LEGAL_HBLANK, RICH, 3);
     push_idle(100);
-    wait_stream_done();
+    wait_mark(long_start);
     expect_count("geometry errors after short lines", models[primary].geom_error_count - geom_before, 2);
     expect_status(ST_GEOM, 1'b1, "short lines");
     apb_write(A_STATUS, 32'h8);
+    wait_stream_done();
+    if (!models[primary].frame_from_start || models[primary].frame_lines != FRAME_LINES
+        || models[primary].frame_long_lines != 1 || models[primary].frame_short_lines != 0
+        || models[primary].frame_short_gaps != 0)
+      bench_error($sformatf("long line frame: %0d lines, %0d long, %0d short, %0d short blankings",
+                            models[primary].frame_lines, models[primary].frame_long_lines,
+                            models[primary].frame_short_lines, models[primary].frame_short_gaps));
+    expect_status(ST_GEOM, 1'b0, "long line frame before its end");
 
     // judged on their own before the cut
     push_frame_start(400);
     push_line(0, LINE_PAIRS, 32, RICH, 4);
     wait_stream_done();
-    expect_count("geometry errors after long lines", models[primary].geom_error_count - geom_before, 3);
-    expect_status(ST_GEOM, 1'b1, "long lines");
+    expect_count("geometry errors after the long line", models[primary].geom_error_count - geom_before, 3);
+    expect_status(ST_GEOM, 1'b1, "long line");
     apb_write(A_STATUS, 32'h8);
+    expect_status(ST_GEOM, 1'b0, "one event for the long line");
 
     // vsync rising while DE is high
     push_seg(1000, 1'b1, 1'b0, 1'b0, 1, 0, RICH, 4, 0);
