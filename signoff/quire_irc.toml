@@ -2,9 +2,10 @@ include = "signoff/quire_irc.limits.toml"
 name = "quire_irc-$variant"
 design = "designs/$variant.json"
 
-# the routed netlist simulates at about 2.5 us/s, so that the history run (17.5 million pixel
-# cycles) takes close to two hours on it; every time-out is therefore eight times the default
-patience = 8
+# the routed netlist simulates at 2 to 3 us/s beside other jobs, so that the history run (17.5
+# million pixel cycles) takes up to two and a half hours on it; every time-out is therefore ten
+# times the default
+patience = 10
 
 [vars]
 variant = "base"
