@@ -23,6 +23,7 @@ SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_2
 FORCE:
 
 include tools/tools.mk
+-include tools/eco_proof.mk
 
 # the sign-off command's own parallel jobs (simulations, mutants); the layout keeps THREADS,
 # so that its results repeat
