@@ -6,11 +6,14 @@ working concrete cases through it: area and pins against the floorplan,
 budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Rows R1 to R11 come from the review of the first
 architecture. Rows R12 to R17 come from the reviews of the changed
-architecture. Each fix is now part of the Quire-IRC specification.
+architecture, and each of their fixes is now part of the Quire-IRC
+specification. Rows R18 to R24 come from the review of the ECO revision's
+plan, and their fixes are part of ECO revision: black-level enable.
 
-Status "fixed" means that the specification carries the fix. Whether a
-covering test passes is recorded with the runs, not here. A cover marked
-"open" is a test or script that does not exist yet.
+Status "fixed" means that the specification, or for rows R18 to R24 the ECO
+plan, carries the fix. Whether a covering test passes is recorded with the
+runs, not here. A cover marked "open" is a test or script that does not exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +209,108 @@ covering test passes is recorded with the runs, not here. A cover marked
        under the 350 ps cap.
      - Own clock check (insertion delay, skew and SRAM clock pins at each
        corner and mode on the routed layout).
+     - fixed
+   * - R18
+     - The black-level enable reached the loop late, and its path was not
+       timed. ``cfg_black_en`` sits by its gated leaf about 75 um from the
+       loop, behind a repeater and a fan-out buffer, and the residue mask put
+       the enable at the head of the whole loop. From the enable through the
+       mask of ``loop_residue[0][3]``, both adders and sum1[8] to the pixel 1
+       flag, arrival was near 1,190 ps plus at least 50 ps for the late
+       enable, against at most about 1,201 ps without the common-leaf credit,
+       about -40 ps.
+     - high
+     - The enable is taken out of the mask. The pixel 1 flag's D already
+       carries it, so the mask uses the flag alone, and the enable enters only
+       the early terms of the two tests, with about +400 ps or more on its
+       paths. With the bit clear the flags load 1 at every pix_clk edge,
+       which the proof with the bit clear shows.
+     - ``make eco-proof`` (jobs bit_clear and pass_flag). Setup of the ECO
+       layout at SS (open).
+     - fixed
+   * - R19
+     - The pixel 1 flag stored clear1 in true polarity, while the scan flop has
+       an inverted output only. The flag then passed an inverter that drives
+       four mask inputs before the mask, and its path back to its own D,
+       through the mask, both adders and sum1[8], had about +18 to +25 ps,
+       and +28 to +35 ps into ``loop_residue``.
+     - medium
+     - The flag stores the complement, ``loop_pass``, so its inverted output
+       gives clear1. The mask is one NOR2 of the two inverted outputs, in
+       place of the base's inverter where there is one, and the flag's D is an
+       AOI21 after sum1[8]. Estimated +52 ps to the flag and +60 ps to
+       ``loop_residue``.
+     - Register record of the resynthesis (``loop_pass`` kept, inverted
+       output). Setup of the ECO layout at SS (open).
+     - fixed
+   * - R20
+     - The budget of at most 120 filler cells does not hold. About 31
+       separate places of repeaters and hold buffers, 6 groups outside the
+       loop and about 13 in it make about 50 groups, 150 fillers at three
+       each. A group placed inside a 22-site decap cell leaves remainders on
+       both sides, up to six cells, so 50 x 6 + 168 = 468, above 400.
+     - medium
+     - The ECO stage places each group with its left edge on the left edge
+       of a filler or decap cell that it replaces, so that it leaves one
+       remainder of at most 21 sites and at most three fillers. The budget is
+       150 fillers, 315 cells added in all.
+     - Cells added and moved in the ECO's sign-off (frozen check and its
+       goal) (open).
+     - fixed
+   * - R21
+     - The count check compared names and locations only, so it could not see
+       an in-place resize, and its one bad case (401 fillers) never moved a
+       cell.
+     - medium
+     - No count check of the project's own. The sign-off command's frozen
+       check compares the ECO layout with the base database and gives cells
+       added, removed, resized and moved, and the ECO configuration bounds
+       added plus moved by a goal. Resized cells are recorded beside them.
+     - Frozen check and goal of the ECO's sign-off (open).
+     - fixed
+   * - R22
+     - No listed check covered the resets of the new bits. A patch that
+       leaves out the pixel reset of ``cfg_black_en``, or resets it with
+       presetn, passes both proofs, the register run and the ECO cases. With
+       BLACK_EN set and pix_rst_n alone in mid-frame, pixel 1 of pair k at
+       n = 1023 with residue 9, and base0 = 200 in pair k + 1, the handling is
+       off after the reset, so t = 263, carry 1 and e = 0. The faulty RTL
+       clears the residue, t = 200, carry 0 and e = 12, one output code low.
+     - medium
+     - ECO runs with BLACK_EN set at the minimum reset length: pix_rst_n
+       alone in mid-frame followed by black and saturated pixels, presetn
+       alone, both together, and a reset in each cycle of a transfer that
+       copies the bit. The plan no longer counts the netlist proof as a cover
+       of the two held register bits.
+     - test=black_frames (reset cases). test=registers (CTRL bit 3 read
+       back).
+     - fixed
+   * - R23
+     - The plan overstated what the proof with the bit clear covers, and left
+       unclear which netlist is signed off. That proof reads RTL on both
+       sides, so no cell of the ECO layout is in it.
+     - low
+     - The plan states each proof's cover. The netlist written from the ECO
+       database is the final netlist of the ECO's sign-off configuration,
+       whose equivalence check compares it with the resynthesized patched
+       RTL and whose RTL check with the patched RTL. The project's own proof
+       compares it with the patched RTL.
+     - ``make eco-proof``. Netlist proof and sign-off of the ECO layout
+       (open).
+     - fixed
+   * - R24
+     - One pixel could follow both enable values at a frame start. With a copy
+       of 1 to 0 between cycles t + 4 and t + 5 of a pair, pixel 1 was tested
+       with en = 1 and its residue used unmasked with en = 0, a result that
+       neither value gives. This lies in the window that the specification
+       leaves free, but a model could be written wrongly from its wording.
+     - low
+     - Removed by the fix of R18. The flag is used without the enable, so
+       each pair follows the value in force in its own loop cycle, for both
+       pixels and for the residues that they store and pass on. The ports
+       and registers, section Meeting requests, says so.
+     - test=black_frames (bit set and cleared at a frame start and in
+       mid-frame).
      - fixed
 
 The review also recorded three points that are not faults. The clock
