@@ -188,3 +188,4 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/final.gds
 $(VIEWS_DIR)/$(DESIGN_NAME).%: $(LAYOUT_DIR)/final.%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+include $(FLOW_DIR)eco.mk
