@@ -17,9 +17,10 @@ json_field = $(shell python3 -c 'import functools, json, sys; v = functools.redu
 RTL_FILES := $(call json_field,files)
 BENCH_TOP := $(call json_field,bench top)
 BENCH_FILES := $(call json_field,bench files)
+ECO_SOURCE := build/eco/src
 SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff
+.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff eco-source eco-bench
 FORCE:
 
 include tools/tools.mk
@@ -49,6 +50,33 @@ early: $(EARLY_INPUT)
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# ECO revision: the base sources with the patches of eco/ applied to a copy, exactly, without
+# offset or fuzz, so that the base files stay as they are
+ECO_CONFIG := signoff/quire_irc_eco.toml
+ECO_PATCHES := eco/spec.patch eco/rtl.patch eco/bench.patch
+ECO_BASE_SOURCES = $(sort $(wildcard rtl/*.sv sim/*.v tb/*.sv doc/*.rst))
+
+eco-source: $(ECO_SOURCE)/applied
+
+build/eco/source.sha: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(ECO_BASE_SOURCES),$(ECO_SOURCE))
+
+$(ECO_SOURCE)/applied: build/eco/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl sim tb doc $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch > build/eco/patch.log 2>&1 \
+	    || { cat build/eco/patch.log; exit 1; }; \
+	  ! grep -qiE 'offset|fuzz|reject' build/eco/patch.log || { cat build/eco/patch.log; exit 1; }; \
+	done
+	touch $@
+
+ECO_BENCH_JOBS ?= 4
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -j $(ECO_BENCH_JOBS) --only lock,design,bench --out build/signoff_eco_bench
+
 # whole sign-off from this checkout: layout to GDS and views, the sign-off command, the own checks
 SIGNOFF_DIR ?= build/signoff_full
 
@@ -77,6 +105,7 @@ ci:
 	  test $$function -eq 0 -a $$layout -eq 0
 
 ci-layout:
+	$(MAKE) eco-bench
 	$(MAKE) memory-models memory-models-bad
 	$(MAKE) synth
 	$(if $(CI_LAYOUT_TARGETS),$(MAKE) $(CI_LAYOUT_TARGETS))
