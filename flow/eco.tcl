@@ -145,7 +145,8 @@ proc net_with_inversion {root inversion point name} {
   return [add_cell INVx1 $name [list A $root] $point]
 }
 
-# new cells and nets; each new output net takes the cell's name
+# new cells and nets; a new output net takes its cell's name with _out, because a netlist
+# reader refuses a net and a cell of one name
 set new_cells {}
 set touched_nets [dict create]
 
@@ -168,7 +169,7 @@ proc add_cell {master name inputs point} {
   set output NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      set output [odb::dbNet_create $::block eco_$name]
+      set output [odb::dbNet_create $::block eco_${name}_out]
       $iterm connect $output
       dict set ::touched_nets $output 1
     }
