@@ -55,3 +55,23 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/merge_gds.py
 	  > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 	mv -f $(ECO_LAYOUT_DIR)/final.partial.gds $@
 	grep -E '^gds:' $(ECO_LAYOUT_DIR)/gds.log
+
+# hand-off views of the ECO revision, each Liberty corner in a session of its own as for the base
+ECO_VIEWS_DIR := build/views_eco
+ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+.PHONY: eco-views
+
+eco-views: $(ECO_VIEWS)
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.spef $(VIEWS_DIR)/model.sdc $(FLOW_DIR)views.tcl
+	mkdir -p $(ECO_VIEWS_DIR)
+	LAYOUT_INPUT=$(ECO_LAYOUT_DIR)/final.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_CORNERS=$* FUNC_SDC=$(VIEWS_DIR)/model.sdc \
+	  VIEWS_SPEF=$(ECO_LAYOUT_DIR)/final.spef VIEWS_DIR=$(ECO_VIEWS_DIR) $(PNR) $(FLOW_DIR)views.tcl \
+	  > $(ECO_VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEWS_DIR)/views_$*.log; rm -f $@; exit 1; }
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef: $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+
+$(ECO_VIEWS_DIR)/$(DESIGN_NAME).%: $(ECO_LAYOUT_DIR)/final.%
+	mkdir -p $(ECO_VIEWS_DIR)
+	cp $< $@
