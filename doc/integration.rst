@@ -9,8 +9,8 @@ the chip must provide and what it receives. The ports are specified in the
 Quire-IRC ports and registers, and the function in the Quire-IRC
 specification.
 
-No figure in these notes comes from a layout run yet. Figures from sign-off
-are kept with the run records.
+Figures from layout and sign-off name the run that gave them, and the run
+records keep the rest.
 
 
 Clocks
@@ -184,3 +184,23 @@ Hand-off views
 Liberty for the slow and fast corners, the netlist, SPEF and the SDC. The views
 are built, not kept in the repository. Liberty timing that involves the SRAMs
 rests on their typical-only models and is an estimate.
+
+
+Revisions
+---------
+
+The block has two revisions with the same ports, pins, outline, power grid
+and clock tree. The base revision is the one described above. The ECO
+revision adds the black-level enable at CTRL bit 3 (the Quire-IRC ports and
+registers, section Register map). In the base that bit is reserved, reads 0
+and has no effect, so software written for the ECO revision runs unchanged on
+the base, without the black-level handling. With the bit clear the ECO
+revision's output equals the base's bit for bit.
+
+The ECO revision is a scripted change of the routed base database: 128
+cells are added and none is moved, 11 of them flops on existing clock leaves
+and in existing scan chains. Its chains are up to 701 flops long, and the
+chain order of the hand-off changes with the revision. Both revisions are
+built from one checkout, the ECO revision in ``build/layout_eco`` beside
+the base's ``build/layout``.
+

@@ -1,0 +1,79 @@
+ECO stage on the routed base
+============================
+
+The first run of the ECO revision: the black-level change of the ECO plan
+(ECO revision: black-level enable) applied by ``flow/eco.tcl`` to the routed
+base database of commit fb77fc6, in the working tree at commit 6e8dc54
+(``make eco eco-equiv``), followed by a partial sign-off run with the ECO
+configuration. No bench, gate-level simulation, power, IR or DRC ran on the
+ECO layout yet, so the ECO revision is not signed off.
+
+What the stage does
+-------------------
+
+The stage reads the base database, adds 116 logic cells and 11 scan flops
+named as the synthesis of the patched RTL names its registers, removes the 12
+clear gates of ``loop_residue`` and one inverter that lost its loads, and
+places the new cells at the east end of runs of fill near their pins, with
+every base cell locked. Each new flop joins an existing clock leaf of its
+clock gate and a link of a scan chain of its own clock, chosen for the least
+added wire (0 to 12.5 um). Timing repair, held to the new and changed nets,
+added 11 hold buffers and one slew buffer. Routing is incremental, and the
+base's final stage writes the views.
+
+From the stage's log::
+
+   eco: 116 cells added by the change, 13 left without loads and removed
+   eco: 12 cells added by repair
+   eco: 0 routing violations left
+   eco: cells added 145 (fill 17), removed 156 (fill 143), resized 26, moved 0
+
+The sign-off command's frozen check counts cells, not fill: 128 added, 13
+removed, 0 resized and 0 moved, with 331 nets rerouted. The goal of at most
+400 added or moved cells holds with 128. Clock tree, pins, pin order and
+outline are unchanged but for the 11 new sinks, which the configuration lists
+as exceptions.
+
+Proofs
+------
+
+============================================= ========== ========
+proof                                         result     time
+============================================= ========== ========
+patched RTL, BLACK_EN clear, against 5334db3  proved     97 s
+the same with the enable out of both tests    difference 91 s
+ECO netlist against the patched RTL           proved     29 s
+the same with one carry select changed        difference 115 s
+============================================= ========== ========
+
+Partial sign-off
+----------------
+
+``signoff run signoff/quire_irc_eco.toml --only lock,design,size,equiv,rtl,
+structure,crossings,frozen,placement,macros,grid,routing,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,goals``: every check
+passed but frozen, whose exceptions were added after this run (a run of
+frozen and goals alone then passed them), and goals, whose bench figures a
+partial run does not measure.
+
+======= ======== ========== ======== ============= =============
+mode    corner   setup      hold     base setup    base hold
+======= ======== ========== ======== ============= =============
+func    SS       +39.2 ps   +21.5    +45.2         +23.3
+func    TT       +292.5     +13.1    +292.5        +14.6
+func    FF       +351.2     +8.3     +347.3        +7.8
+shift   SS       +722.3     +21.5    +723.8        +23.3
+======= ======== ========== ======== ============= =============
+
+The base columns are the second full pass's, on the earlier grid. The flow's
+own report after the stage puts the worst path through the loop at +40.1 ps
+at SS (``loop_pass[1]`` through the mask, both additions and the carry
+select to ``carry1_stage5[1]``), against +95.9 ps in the base, and the
+block's worst at +35.2 ps in the luma products, which the new black tests
+load. The own clock check gave 304.2 ps of insertion and 30.9 ps of skew,
+and the scan shift passed all 16 chains (10,732 flops), both run by hand on
+the stage's layout before its new nets were renamed (same cells and wires).
+
+Not run: bench, coverage and mutants of the patched RTL in the sign-off
+command, gate-level simulation, power, IR, DRC and LVS of the ECO layout, and
+the own reset and SLVT checks on it.
