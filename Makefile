@@ -77,19 +77,32 @@ ECO_BENCH_JOBS ?= 4
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -j $(ECO_BENCH_JOBS) --only lock,design,bench --out build/signoff_eco_bench
 
-# whole sign-off from this checkout: layout to GDS and views, the sign-off command, the own checks
+# whole sign-off from this checkout: the base to GDS and views, the ECO as a stage on the routed
+# base, both revisions' sign-off runs side by side on the machine's cores, then the own checks of
+# each layout and the ECO proofs; SIGNOFF_FLAGS="--record --release" for a release
 SIGNOFF_DIR ?= build/signoff_full
-
-SIGNOFF_RECORD ?= --record
+ECO_SIGNOFF_DIR ?= build/signoff_eco
+SIGNOFF_FLAGS ?= --record
+BASE_SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 7
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) finish gds views
-	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF_RUN) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc
+	$(MAKE) eco eco-views eco-equiv
+	mkdir -p $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(BASE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 \
+	  && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc & \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > $(ECO_SIGNOFF_DIR).log 2>&1 \
+	  && echo 0 > $(ECO_SIGNOFF_DIR).rc || echo $$? > $(ECO_SIGNOFF_DIR).rc & \
+	wait
+	cat $(SIGNOFF_DIR).log $(ECO_SIGNOFF_DIR).log
 	$(MAKE) own-checks
 	$(MAKE) own-checks-bad
+	$(MAKE) own-checks VARIANT=eco LAYOUT_DIR=$(ECO_LAYOUT_DIR) OWN_DIR=build/own_checks_eco SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+	$(MAKE) eco-proof eco-proof-bad eco-equiv-bad
 	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
+	test "$$(cat $(ECO_SIGNOFF_DIR).rc)" = 0
 
 # the function checks run beside the models' bench, synthesis, placement and the proof, which
 # take THREADS cores; the bench's log is shown once both are done
