@@ -74,6 +74,37 @@ load. The own clock check gave 304.2 ps of insertion and 30.9 ps of skew,
 and the scan shift passed all 16 chains (10,732 flops), both run by hand on
 the stage's layout before its new nets were renamed (same cells and wires).
 
-Not run: bench, coverage and mutants of the patched RTL in the sign-off
-command, gate-level simulation, power, IR, DRC and LVS of the ECO layout, and
-the own reset and SLVT checks on it.
+Bench on the patched RTL
+------------------------
+
+The sign-off command's design, bench, coverage and mutant checks ran on the
+patched sources with a scratch design description that lists the same twelve
+runs as ``designs/eco.json`` (the patches of commit 5d69d91): design 14 of
+14, bench 16 of 16 (245 s of runs in all), coverage 99.68% of lines and
+99.20% of branches, and mutants 29 of 30 and 19 of 20, with the base's two
+survivors (``irc_gain_interp.sv:146`` and ``irc_dither.sv:152``, line 149
+before the patch). Scratch mutations of the enable's resets (shadow not
+reset, reset to 1, reset by presetn or by either reset, CTRL bit 3 not reset)
+each fail the reset cases of ``black_frames``, and the real patched RTL
+passes them.
+
+Own checks
+----------
+
+``make own-checks`` on the ECO layout, with the ECO's sources and netlist:
+insertion 304.2 ps and skew 30.9 ps at SS in both modes, all 16 chains
+shifted with 0 wrong bits (chains of 663 to 701 flops), no unknown control
+output after reset on the patched RTL, the ECO synthesis and the ECO layout,
+and 3.02% SLVT.
+
+Layout checks
+-------------
+
+``signoff run signoff/quire_irc_eco.toml --only drc,lvs,power,ir``, beside the
+base's record run: all four passed. DRC ran on 74 of 368 windows with 40,971
+markers in the 14 rules that stock blocks also break (40,950 in the base).
+Power is 35.53 mW at TT on the workload, which ran on the ECO's routed
+netlist, and the drop is 1.43% on VDD and 1.01% on VSS, as in the base.
+
+Not run on the ECO revision: gate-level simulation of the bench on its
+netlists and the whole sign-off run, which together decide its sign-off.
