@@ -22,6 +22,7 @@ record-1 e3689fc      65         sign-off stopped +31.3     0         +9.0      
 second   9ee6e21      65         GDS, sign-off    +45.2     0         +7.8      6 tr. (GR) 0     7,393         second_full_pass.rst
 ir-2     9ee6e21      65         power and IR     n/a       n/a       n/a       n/a        n/a   n/a           second_full_pass.rst
 grid     c17222e+grid 65         power, IR, DRC   +37.6     0         +6.0      n/a        0     n/a           grid_ir.rst
+third    fb77fc6      65         GDS, sign-off    +43.5     0         +8.0      n/a        0     7,392         third_full_pass.rst
 eco-1    6e8dc54      65         ECO, partial     +39.2     0         +8.3      n/a        0     7,407         eco_stage.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
@@ -39,7 +40,8 @@ on 4 gcell edges, which detailed routing resolved.
 times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
 
-``signoff.csv`` holds the figures of the run on record. The sign-off command
+``signoff.csv`` holds the figures of the run on record, the third full pass
+(SIGNOFF PASS for the base revision). The sign-off command
 writes it with ``--record``, as ``make signoff`` runs it, and it is committed
 as written.
 

@@ -46,12 +46,21 @@ No change of the layout flow restores the speed. Ordering the chains by
 clock net leaves the order along each chain, and real lockup latches are
 modelled as clocked logic too. The chains stay as they are.
 
-Consequence
------------
+Consequence and choice
+----------------------
 
 Every run of the bench is about 50 times slower on the routed netlist than
-on the RTL. The sign-off configuration triples every time-out
-(``patience = 3``), which gives the workload, and so the power and IR
-checks, time to finish. Runs that need more than one legal frame still
-exceed the gate-level time-out on the routed netlist, so the bench is kept
-as short as its checks allow.
+on the RTL. No netlist form or simulation setting that the sign-off command
+accepts removes the chains' effect, and no run may be shortened in what it
+checks, so the configuration gives every tool ten times its default time-out
+(``patience = 10``), and the bench lists its runs longest first, so that the
+sign-off command's job pool starts history and extremes before the short
+runs. The choice rests on the rate measured here and in the power check's
+workload on the routed netlist of the new grid (5.77 million cycles in about
+53 minutes beside other work, 1.8 us/s with toggle counting).
+
+In the third full pass (``third_full_pass.rst``) the routed netlist then ran
+at 2.5 to 2.8 us/s with 12 jobs on 15 cores: history took 6,589 to 7,115 s a
+start, extremes 4,404 to 4,863 s, geometry 4,612 to 4,795 s and the workload
+2,062 to 2,119 s, all within the 200-minute time-out, and gatesim passed 18
+of 18 items.
