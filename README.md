@@ -18,91 +18,121 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
 
-The base revision is **not signed off**. Its run on record is `make signoff`
-in a clean clone at commit 9ee6e21 (`runs/second_full_pass.rst`), and every
-figure below comes from that run unless a row says otherwise. The sign-off
-command's verdict was SIGNOFF FAIL, from the IR check alone, with gate-level
-simulation of the routed netlist open. Both misses stand in `signoff/pending`
-with their figures. The IR row was added after the run had started, so the
-run counts IR as a failure. The own checks passed in that run. Their bad
-cases stopped at the scan shift case, whose edit no longer matched the routed
-netlist. With the edit mended (commit 05ca9f5), all seven bad cases fail as
-they must on the same layout. RTL freeze is declared at commit 5334db3
-(`signoff/rtl_freeze`). The block is one level, so flat timing across a
+The base revision is **signed off**: `make signoff` in a clean clone at
+commit fb77fc6 gave **SIGNOFF PASS quire_irc-base**, with every own check and
+all seven of their bad cases passing, in 3 hours 5 minutes
+(`runs/third_full_pass.rst`). Every figure of the table below comes from that
+run. The pending list is empty. RTL freeze is declared at commit 5334db3
+(`signoff/rtl_freeze`), and the base layout of this run is the frozen start
+of the ECO revision. The block is one level, so flat timing across a
 hierarchy does not apply to it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +45.2 ps (TT +292.5, FF +347.3) | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +7.8 ps worst (FF), +23.3 ps at SS, in both modes | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +723.8 ps at SS, hold +7.8 ps at FF | sign-off `slack`, shift |
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS, in both modes | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | sign-off `slack`, shift |
 | input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | sign-off `sdc` |
-| pix_clk insertion delay | <= 350 ps | 301.1 ps at SS with 5% OCV, in both modes; SRAM clock pins 270.6 to 296.5 ps | own clock check |
-| pix_clk skew | <= 80 ps | 30.5 ps at SS, 22.1 ps at TT, 17.6 ps at FF | own clock check |
-| SLVT share of cells | <= 28% | 3.03% (1,411 of 46,621 cells) | own SLVT check |
+| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | own clock check |
+| pix_clk skew | <= 80 ps | 30.9 ps at SS, 22.0 ps at TT, 17.7 ps at FF | own clock check |
+| SLVT share of cells | <= 28% | 3.02% of standard cells | own SLVT check |
 | throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | bench, workload run |
 | frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | bench, workload run |
 | pixel in to pixel out | <= 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 3.44% (open), VSS 2.57%, at 35.5 mW (TT, workload) | sign-off `ir`, `power` |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.5 mW (TT, workload) | sign-off `ir`, `power` |
 | starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | floorplan check, sign-off `placement` |
 | routing layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
-| size | about 50,000 cells | 39,354 cells at 65 points (runs/first_synthesis.rst) | synthesis |
+| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | sign-off `size`, `placement` |
 | DRC, LVS | no class of error beyond a stock block's | DRC: no marker beyond the 14 rules that stock blocks also break (74 of 368 windows); LVS clean | sign-off `drc`, `lvs` |
 
-The IR drop is computed with one feed point a bump under an assumed bump
-array of 50 um pitch per rail, because the top-level bump map is not given,
-and with the SRAM power that the specification gives for IR added to each
-macro. Power and IR figures rest on the typical-only SRAM views and are
+The IR drop assumes a bump array, because the top-level bump map is not
+given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
+the two M9 straps of its rail under it (the specification, section Power
+grid, and the integration notes). From one point a bump the same layout
+drops 1.93% on VDD (`runs/grid_ir.rst`). Power and IR rest on the
+typical-only SRAM views and the SRAM power of the specification, so they are
 estimates.
+
+### ECO revision
+
+The ECO revision adds the black-level enable at CTRL bit 3 as a scripted
+stage on the routed base (`flow/eco.tcl`), with its RTL, model, testbench
+and specification changes as patches in `eco/`. It is **not signed off**: its
+whole sign-off run has not been made. Its checks so far (`runs/eco_stage.rst`,
+working tree at commits 6e8dc54 to 5d69d91) are:
+
+| item | result |
+|---|---|
+| cells added plus moved (limit 400) | 128 added, 0 moved, 13 removed, 0 resized (sign-off `frozen`) |
+| setup / hold | func +39.2 ps at SS, +8.3 ps at FF; shift +722.3 ps at SS (sign-off `slack`) |
+| worst path through the loop | +40.1 ps at SS (layout tool's report) |
+| frozen clock tree, pins, pin order, outline | unchanged but for 11 new flops on existing leaves |
+| proofs | ECO netlist equals the patched RTL; patched RTL with BLACK_EN clear equals the RTL of the freeze commit; both seen to fail on a bad input |
+| bench, coverage, mutants (patched RTL) | 12 runs pass; 99.68% lines; 29 of 30 and 19 of 20 mutants |
+| equiv, rtl, structure, crossings, routing, DRC, LVS, power, IR | pass; IR VDD 1.43%, VSS 1.01% |
+| own checks | insertion 304.2 ps, skew 30.9 ps, 16 chains shift, no unknown output after reset, SLVT 3.02% |
+
+Gate-level simulation of the bench on the ECO netlists, and the ECO's whole
+sign-off run beside the base's, are the next step; `make signoff` now runs
+both.
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface, integration notes and design review
-  (`doc/`), with rows R1 to R17 each fixed and covered by a run or a check.
-- The full RTL at 65 curve points, the reference model and the self-checking
-  testbench: all nine runs pass, and coverage, mutants, equivalence and the
-  RTL-against-netlist check pass in the sign-off command. The synthesized
-  netlist passes every run from three random starts and from all ones.
-- Floorplan, power grid, scan (16 chains), placement with the dither unit at
-  lower density for the ECO, clock tree, routing, fill, GDS and the hand-off
-  views, from `make signoff`. The functional and shift modes meet setup and
-  hold at SS, TT and FF on the extracted layout.
+  (`doc/`), with rows R1 to R24 each fixed and covered by a run or a check
+  (rows R18 to R24 from the review of the ECO plan, `doc/eco.rst`).
+- The full RTL at 65 curve points, the reference model and the
+  self-checking testbench with nine runs, and a fault of the sign-off
+  configuration that adds a register to the residue recursion, which the
+  bench catches.
+- Floorplan, power grid derived from the block's current, scan (16 chains),
+  placement with the dither unit at lower density for the ECO, clock tree,
+  routing, fill, GDS and the hand-off views of both revisions.
 - The own checks: clock insertion and skew, scan shift through every chain,
   no unknown output after reset, SLVT share, the floorplan and scan rules,
   and the SRAM models' bench, each seen to fail on its bad input under
   `tests/cases/`.
+- The note on how the diffusion loop was closed (`doc/loop.rst`).
 
 Open:
 
-- Gate-level simulation of the routed netlist (sign-off `gatesim`). The
-  stitched scan chains make Verilator schedule the routed netlist flop by
-  flop, so it simulates about eleven times slower than the synthesized one
-  (`runs/gatesim_speed.rst`). Seven of the nine runs pass on it from three random starts
-  and from all ones, the workload among them. The extremes run (two legal
-  frames, 11.7 million cycles) needs more than the 60-minute gate-level
-  time-out there, so history (three frames) was not reached. The
-  synthesized netlist passes every run.
-- Static IR drop on VDD, 3.44% against 3%, at the window SRAM on the south
-  edge, 20 um from the nearest assumed bump row.
-- The functional ECO (black-level handling) is not started.
-- CI takes about 45 minutes rather than the 20 minutes aimed at, most of it
-  in the mutant runs.
-- The locked limits give a planned size of 100,000 cells, where the
-  specification estimates about 50,000.
+- The ECO revision's sign-off: its gate-level simulation and its whole
+  sign-off run beside the base's (`make signoff` now runs both), and then
+  release 1.0. Every check of the ECO revision that has run passes.
+- Two revisions' sign-off side by side needs about twice the gate-level
+  simulation of one, about 3.5 to 4.5 hours on this machine, because the
+  routed netlist simulates at about 2.7 us/s (`runs/gatesim_speed.rst`).
+- CI passed in 21.6 minutes in a clean clone at commit b9c052d on a nearly
+  idle machine, against the 20 minutes it aims at.
 
 Other weaknesses that are known and listed here because no check fails on
-them: two mutants survive within the bars of the mutant check. One inverts a
-bit of the gain fill's capture step (`rtl/irc_gain_interp.sv`, line 146) and
-moves the capture one cycle earlier, when every value it takes is already
-final, so no input can show it. The other holds the dither's
-`request_pending` at 0 (`rtl/irc_dither.sv`, line 149), which only a
-horizontal blanking of under about 10 cycles could show, and the
-specification leaves the residues open there. The geometry run's long-line
-frame has 3 lines, so its error is not told apart from the line count. The
-scan shift simulation has no delays. Status events raised while the APB
-domain is in reset are not reported, as the specification states.
+them:
+
+- Two mutants survive within the bars of the mutant check, and no input
+  within the specification can show either. Mutant `irc_gain_interp.sv:146`
+  captures the gain fill's row and weight at fill step 2 instead of 3. The
+  values captured at both steps are equal, because `in_line` cannot change
+  between a line-end trigger and the cycle after it, and the one lane entry
+  that differs for a cycle is shifted out by the new fill's 16 lane fills
+  before its initial load. Only a line whose first DE comes before its fill
+  has finished sees it, and the specification leaves that line's gains
+  open (section Gain fills). Mutant `irc_dither.sv:149` drops a pending
+  residue read that meets a write. Reads and writes of the residue buffer
+  fall in one cycle only when the horizontal blanking is under 16 cycles,
+  and the specification leaves those residues open below 32 (section Input
+  timing and frames). A sweep of blankings from 1 to 40 showed differences
+  at 2, 7 and 12 cycles only.
+- The reference model treats residues after a horizontal blanking under 32
+  cycles as known, where the specification leaves them open. The block
+  differs from it at 15 cycles or less. The bench uses 31 only, where both
+  agree.
+- The ECO bench runs at unity gain, so an output above 1023 before the limit
+  (n over 1023) is not reached in its black-level runs, and black is never
+  judged against a nonzero code that scales to 0.
+- The scan shift simulation has no delays. Status events raised while the
+  APB domain is in reset are not reported, as the specification states.
 
 The Verilog that Yosys writes from the RTL, which the sign-off command's
 mutant and RTL checks simulate in Verilator, lost lanes 1 to 3 of four
@@ -121,9 +151,10 @@ fixed lanes (commit 5334db3), which every tool reads alike.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, and their make stages |
 | `scripts/` | the floorplan check, the clock, scan-shift, reset and SLVT checks, pictures and the GDS merge |
-| `signoff/` | the sign-off configuration, the specification's limits and the own checks' make stages |
+| `signoff/` | the sign-off configurations of both revisions, the specification's limits and the own checks' make stages |
 | `designs/` | the design description of each revision |
-| `doc/` | the specification, the port and register interface, integration notes and the design review |
+| `eco/` | the ECO revision's patches of the specification, RTL and testbench, applied to a copy by `make eco-source` |
+| `doc/` | the specification, the port and register interface, integration notes, the design review, the ECO plan and the note on the diffusion loop |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -143,18 +174,22 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, runs the SRAM models' bench (and shows it failing on a model that ORs
-its writes), synthesizes, places the block through detailed placement, holds the placed design to the
-floorplan and scan rules (and shows that check failing on a rotated macro),
-proves the placed scan netlist equal to the RTL, and runs the sign-off
-command's early check on the placed DEF.
+checks with 12 jobs, and beside them, on four threads: the ECO revision's
+lock, design and bench checks on the patched sources, the SRAM models' bench
+(and shows it failing on a model that ORs its writes), synthesis, placement
+through detailed placement, the floorplan and scan rules on the placed
+design (and that check failing on a rotated macro), the proof of the placed
+scan netlist against the RTL, and the sign-off command's early check on the
+placed DEF.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, power grid, scan swap, placement and chain stitching |
 | `make finish gds views` | clock tree, routing, fill, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off run with `--record`, and the own checks with their bad cases |
+| `make eco eco-views` | the ECO revision: patched sources in `build/eco/src`, their synthesis, the ECO stage on the routed base into `build/layout_eco/`, and its views in `build/views_eco/` |
+| `make eco-proof`, `make eco-equiv` | the patched RTL with BLACK_EN clear against the freeze commit's RTL, and the ECO layout's netlist against the patched RTL; `-bad` targets show each failing |
+| `make signoff` | both revisions from a clean checkout, their sign-off runs side by side with `--record`, the own checks of both layouts with their bad cases, and the ECO proofs |
 | `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make memory-models` | the SRAM models against their bench |
 | `make equiv` | equivalence of a netlist against the RTL |
