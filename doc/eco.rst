@@ -15,11 +15,14 @@ of the freeze commit. The ECO netlist is proved equal to the changed RTL and
 signed off to the same limits as the base.
 
 The figures of the routed base in this document come from read-only queries
-of its database, as given in section `Sources of the figures`_. Of the
-revision, the RTL patch has been written, synthesized and proved with the bit
-clear. The layout change has not been built yet. The plan was reviewed
-before the revision was built, and the review's findings are rows R18 to R24
-of the Quire-IRC design review.
+of its database, as given in section `Sources of the figures`_. They
+were read from the base layout before its power grid was widened. Placement
+is the same in the final base, and the ECO stage finds its clock leaves and
+chain links by query there, so names of leaves and links may differ from
+the tables below. The plan was reviewed before the
+revision was built, and the review's findings are rows R18 to R24 of the
+Quire-IRC design review. The built revision and its figures are in the run
+record of the ECO stage.
 
 
 Function
