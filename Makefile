@@ -105,12 +105,14 @@ signoff:
 	test "$$(cat $(ECO_SIGNOFF_DIR).rc)" = 0
 
 # the function checks run beside the models' bench, synthesis, placement and the proof, which
-# take THREADS cores; the bench's log is shown once both are done
+# take THREADS cores for their first minutes; the mutants then run alone, so the function checks
+# take every core; the bench's log is shown once both are done
 CI_BENCH_LOG := build/ci_bench.log
+CI_BENCH_JOBS ?= 15
 
 ci:
 	mkdir -p build
-	$(MAKE) bench > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
+	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
 	  layout=0; $(MAKE) ci-layout || layout=$$?; \
 	  function=0; wait $$bench || function=$$?; \
 	  cat $(CI_BENCH_LOG); \
