@@ -95,6 +95,9 @@ Closed:
   and the SRAM models' bench, each seen to fail on its bad input under
   `tests/cases/`.
 - The note on how the diffusion loop was closed (`doc/loop.rst`).
+- CI (`make ci` through `.ci/run`) passed in 19.95 minutes (1,197 s) in a
+  clean clone at commit c404839 with an empty HOME, the ECO revision's bench
+  included.
 
 Open:
 
@@ -104,8 +107,6 @@ Open:
 - Two revisions' sign-off side by side needs about twice the gate-level
   simulation of one, about 3.5 to 4.5 hours on this machine, because the
   routed netlist simulates at about 2.7 us/s (`runs/gatesim_speed.rst`).
-- CI passed in 21.6 minutes in a clean clone at commit b9c052d on a nearly
-  idle machine, against the 20 minutes it aims at.
 
 Other weaknesses that are known and listed here because no check fails on
 them:
