@@ -2,18 +2,18 @@
 # proof seen to fail on a patched copy whose loop tests lack the enable
 ECO_PROOF_DIR := build/eco_proof
 ECO_PROOF_BAD := tests/cases/eco_bit_clear_bad.sed
-ECO_PROOF_RUN := THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) FUNC_SDC=$(FUNC_SDC) bash tools/eco_proof.sh
+ECO_PROOF_RUN := THREADS=$(THREADS) DESIGN_NAME=$(DESIGN_NAME) FUNC_SDC=$(FUNC_SDC) ECO_SOURCE=$(ECO_SOURCE) bash tools/eco_proof.sh
 
 .PHONY: eco-proof eco-proof-bad
 
-eco-proof: FORCE
+eco-proof: $(ECO_SOURCE)/applied FORCE
 	mkdir -p $(ECO_PROOF_DIR)
 	status=0; $(ECO_PROOF_RUN) $(ECO_PROOF_DIR) > $(ECO_PROOF_DIR)/proof.log 2>&1 || status=$$?; \
 	  cat $(ECO_PROOF_DIR)/proof.log; \
 	  test $$status -eq 0
 
 # only a difference found by both jobs passes; no answer or a refused job fails the target
-eco-proof-bad: FORCE
+eco-proof-bad: $(ECO_SOURCE)/applied FORCE
 	mkdir -p $(ECO_PROOF_DIR)
 	status=0; $(ECO_PROOF_RUN) $(ECO_PROOF_DIR)/bad $(ECO_PROOF_BAD) > $(ECO_PROOF_DIR)/bad.log 2>&1 || status=$$?; \
 	  cat $(ECO_PROOF_DIR)/bad.log; \

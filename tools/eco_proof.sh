@@ -49,14 +49,13 @@ for file in $files; do
   git show "$commit:$file" > "$folder/freeze/$file"
 done
 
-# the ECO revision as the build makes it: the patch on a copy of the sources
-copy_tree . "$folder/patched"
-if ! patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d "$folder/patched" < eco/rtl.patch > "$folder/patch.log" 2>&1 \
-   || grep -qiE 'offset|fuzz|fail|reject' "$folder/patch.log"; then
-  cat "$folder/patch.log"
-  echo "eco_proof: eco/rtl.patch does not apply cleanly" >&2
+# the ECO revision's sources as make eco-source writes them
+source_tree=${ECO_SOURCE:?ECO_SOURCE names the patched sources}
+if [ ! -f "$source_tree/applied" ]; then
+  echo "eco_proof: $source_tree holds no patched sources" >&2
   exit 2
 fi
+copy_tree "$source_tree" "$folder/patched"
 
 # the fault of the bad case goes into the patched copy before anything is held
 if [ -n "$fault" ]; then
