@@ -79,7 +79,8 @@ eco-bench: eco-source
 
 # whole sign-off from this checkout: the base to GDS and views, the ECO as a stage on the routed
 # base, both revisions' sign-off runs side by side on the machine's cores, then the own checks of
-# each layout and the ECO proofs; SIGNOFF_FLAGS="--record --release" for a release
+# each layout and the ECO proofs. A release (SIGNOFF_FLAGS=--release) compares the figures with
+# runs/signoff.csv and cannot write it, so the record comes from an earlier run with --record
 SIGNOFF_DIR ?= build/signoff_full
 ECO_SIGNOFF_DIR ?= build/signoff_eco
 SIGNOFF_FLAGS ?= --record
