@@ -64,13 +64,13 @@
       "+test=extremes",
       "+test=geometry",
       "+test=workload",
+      "+test=black_level",
       "+test=reset_handshake",
+      "+test=black_frames",
       "+test=reset_apb",
       "+test=registers",
       "+test=reset_pixel",
       "+test=reset_both +seed=1",
-      "+test=black_level",
-      "+test=black_frames",
       "+test=black_off"
     ]
   },

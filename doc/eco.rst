@@ -957,7 +957,14 @@ cases below with DITHER_EN and BLACK_EN set, each on both pixels of a pair
 and on each color, and repeat frames with BLACK_EN clear and with DITHER_EN
 clear, which must match the base model. The run test=black_frames also covers the
 resets of the new bits, at the minimum reset length of the specification,
-because the bench holds at most twelve runs.
+because the bench holds at most twelve runs. The other runs keep COMP_EN
+clear, so every gain there is unity. The run test=black_level therefore ends
+with one legal frame whose blanking sequence sets zone columns 0 and 1 of row
+0 to a gain of 512 and columns 2 and 3 to 16383. Frames over those columns
+then cover the two cases that need such gains: codes 1 to 3 whose product is
+0, which must still take their residues, and n over 1023. The run fails if
+the map does not hold these gains, or if either case occurs fewer than 100
+times in the reference model.
 
 .. list-table::
    :header-rows: 1

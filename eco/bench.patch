@@ -1,6 +1,6 @@
 diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
---- a/tb/irc_model_pkg.sv	2026-12-26 08:04:54.693567746 +0000
-+++ b/tb/irc_model_pkg.sv	2026-12-26 08:04:54.710197464 +0000
+--- a/tb/irc_model_pkg.sv	2026-12-26 12:26:28.520190890 +0000
++++ b/tb/irc_model_pkg.sv	2026-12-26 12:26:28.525531575 +0000
 @@ -31,6 +31,7 @@
      bit comp_en;
      bit dither_en;
@@ -17,7 +17,19 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
      cfg.decay = 8'd0;
      cfg.w_centre = 9'd256;
      cfg.w_edge = 9'd0;
-@@ -232,6 +234,8 @@
+@@ -194,6 +196,11 @@
+     int geom_error_count;
+     bit gain_valid;
+ 
++    // cases that only the black-level handling decides: colors with n over 1023 and a nonzero residue,
++    // and pixels that are not black but whose three products are 0 while a residue is pending for them
++    int limited_residues[3];
++    int zero_product_residues;
++
+     // loop bounds are variables because constant bounds get every loop unrolled, and the
+     // simulator's C++ build of the map passes then takes minutes
+     int rows;
+@@ -232,6 +239,8 @@
      bit window_changed;
      bit applied_comp_en;
      bit applied_dither_en;
@@ -26,7 +38,7 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
  
      // line state
      bit in_line;
-@@ -304,6 +308,7 @@
+@@ -304,6 +313,7 @@
        load_shadows(reset_config(curve_points));
        applied_comp_en = cfg.comp_en;
        applied_dither_en = cfg.dither_en;
@@ -34,7 +46,16 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
        now = -1;
        vsync_last = 1'b1;
        for (int i = 0; i < 8; i++) begin
-@@ -387,7 +392,7 @@
+@@ -325,6 +335,8 @@
+       seq_done_count = 0;
+       seq_abandoned_count = 0;
+       geom_error_count = 0;
++      limited_residues = '{0, 0, 0};
++      zero_product_residues = 0;
+ 
+       // partial frame after reset
+       frame_from_start = 1'b0;
+@@ -387,7 +399,7 @@
            sequence_state = cfg.seq_en ? SEQUENCE_ARMED : SEQUENCE_IDLE;
          end
        end
@@ -43,7 +64,7 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
          window_changed = 1'b1;
          if (frame_de_seen) begin
            forget_frame_pixels();
-@@ -482,6 +487,7 @@
+@@ -482,6 +494,7 @@
  
        applied_comp_en = cfg.comp_en;
        applied_dither_en = cfg.dither_en;
@@ -51,7 +72,7 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
  
        slot = int'(now & 7);
        pipe_de[slot] = de;
-@@ -533,7 +539,8 @@
+@@ -533,7 +546,8 @@
        end
        entry_comp_en = applied_comp_en;
        entry_dither_en = applied_dither_en;
@@ -61,21 +82,27 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
        sequence_legal = legal;
        sequence_state = (legal && cfg.seq_en) ? SEQUENCE_ARMED : SEQUENCE_IDLE;
        pass6_conflict = 1'b0;
-@@ -615,11 +622,13 @@
+@@ -615,11 +629,19 @@
        bit use_up;
        bit use_up_left;
        bit use_up_right;
 +      bit black;
++      bit zero_product;
++      bit pending;
++      int scaled;
++      int total;
        int x;
        x = line_x;
        code[0] = int'(pix[35:24]);
        code[1] = int'(pix[23:12]);
        code[2] = int'(pix[11:0]);
 +      black = cfg.black_en && pix == '0;
++      zero_product = pix != '0;
++      pending = 1'b0;
  
        // zone statistics
        if (line_zone_base >= 0 && x < PANEL_WIDTH) begin
-@@ -656,7 +665,7 @@
+@@ -656,7 +678,7 @@
        use_up = x < previous_length;
        use_up_left = x >= 1 && x - 1 < previous_length;
        use_up_right = x + 1 < previous_length;
@@ -84,7 +111,7 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
          if (!left_known) begin
            known = 1'b0;
          end
-@@ -681,7 +690,18 @@
+@@ -681,12 +703,39 @@
          if (use_up_right) begin
            above += 3 * int'(residue[previous_side][color][x + 1]);
          end
@@ -93,6 +120,19 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
 +        if (black) begin
 +          above = 0;
 +          left_residue[color] = 0;
++        end
++
++        // cases counted for the runs
++        scaled = (code[color] * gain) >> 11;
++        total = 16 * (scaled % 16) + above + 7 * left_residue[color];
++        if (cfg.dither_en && scaled >> 4 > 1023 && (total >> 4) % 16 != 0) begin
++          limited_residues[color]++;
++        end
++        if (scaled != 0) begin
++          zero_product = 1'b0;
++        end
++        if ((total >> 4) % 16 != 0) begin
++          pending = 1'b1;
 +        end
          result[29 - 10 * color -: 10] = 10'(dither_color(code[color], gain, cfg.dither_en, above, left_residue[color], residue_new[color]));
 +
@@ -103,9 +143,17 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
          left_residue[color] = residue_new[color];
          if (x < PANEL_WIDTH) begin
            residue[current_side][color][x] = 4'(residue_new[color]);
+         end
+       end
++      if (cfg.dither_en && zero_product && pending) begin
++        zero_product_residues++;
++      end
+       left_known = known || !cfg.dither_en;
+       if (x < PANEL_WIDTH) begin
+         residue_known[current_side][x] = left_known;
 diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
---- a/tb/quire_irc_tb.sv	2026-12-26 08:04:54.693663208 +0000
-+++ b/tb/quire_irc_tb.sv	2026-12-26 08:10:07.735515040 +0000
+--- a/tb/quire_irc_tb.sv	2026-12-26 12:26:28.520851470 +0000
++++ b/tb/quire_irc_tb.sv	2026-12-26 12:26:28.525350847 +0000
 @@ -25,6 +25,7 @@
    localparam int HOT = 3;
    localparam int EXTREME = 4;
@@ -164,7 +212,15 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
    endfunction
  
    // kept out of the per-cycle code, whose locals are built every cycle
-@@ -1466,6 +1473,9 @@
+@@ -1459,6 +1466,7 @@
+       "history": cycles = 17.6e6;
+       "extremes": cycles = 11.8e6;
+       "geometry": cycles = 11.5e6;
++      "black_level": cycles = 5.8e6;
+       default: cycles = 1.5e6;
+     endcase
+     return cycles * period_ns + 3.0e6;
+@@ -1466,6 +1474,9 @@
  
    task automatic run_selected();
      case (test_name)
@@ -174,7 +230,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
        "workload": run_workload();
        "registers": run_registers();
        "reset_pixel": run_reset_pixel();
-@@ -2438,6 +2448,478 @@
+@@ -2438,6 +2449,535 @@
      settle_status();
      read_all_registers();
    endtask
@@ -192,6 +248,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +  localparam int B_NEAR = 12;
 +  localparam int B_MIX = 13;
 +  localparam int B_RESET = 14;
++  localparam int B_ZONES = 15;
 +
 +  localparam int BLACK_VBLANK = 300;
 +  localparam int MIN_DIFFERING_PAIRS = 8;
@@ -236,6 +293,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +    bit odd = x % 2 == 1;
 +    bit [35:0] pixel = plain_pixel(noise);
 +    int color;
++    int level;
 +    case (kind)
 +      B_LEFT: begin
 +        // line 0 only, where nothing comes from above
@@ -276,6 +334,11 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +        endcase
 +        if (kind == B_RESET && y < 2 && x < 4)
 +          pixel = {3{12'(RESET_CASE_CODES[y][x])}};
++      end
++      B_ZONES: begin
++        // zone columns 2 and 3 of every four hot, the others cold
++        level = ((x / 80) % 4 >= 2) ? 3072 : 0;
++        pixel = {12'(level + noise % 1024), 12'(level + (noise >> 10) % 1024), 12'(level + (noise >> 20) % 1024)};
 +      end
 +      default: begin
 +      end
@@ -360,6 +423,55 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +    black_frame("mixed content", B_MIX, 8, 64, 13);
 +  endtask
 +
++  // gains away from unity, set by one sequence: zone columns 0 and 1 of row 0 at LOW_GAIN and columns 2 and 3 at
++  // HIGH_GAIN, so that pixels 0 to 119 of the first 40 lines take the low gain exactly and pixels 200 to 279 the high one
++  localparam int LOW_GAIN = 512;
++  localparam int HIGH_GAIN = 16383;
++  localparam int LOW_GAIN_CYCLES = 60;
++  localparam int HIGH_GAIN_CYCLES = 140;
++  localparam int MIN_GAIN_CASES = 100;
++
++  function automatic void expect_cases(string what, int count);
++    $display("%s: %0d in the reference model", what, count);
++    if (count < MIN_GAIN_CASES)
++      fail($sformatf("%s: only %0d, the run needs %0d", what, count, MIN_GAIN_CASES));
++  endfunction
++
++  task automatic black_gain_frames();
++    string colors[3] = '{"red", "green", "blue"};
++    int done_before = models[primary].seq_done_count;
++    int limited_before[3];
++    int zero_before;
++
++    // cold zones map to heat 0 and LOW_GAIN, hot ones to full heat and HIGH_GAIN, with no decay, filter or leak
++    for (int i = 0; i < curve_points; i++) begin
++      apb_write(A_HEAT + 12'(4 * i), (i <= (curve_points - 1) / 2) ? 32'd0 : 32'd65535);
++      apb_write(A_GAIN + 12'(4 * i), (i == 0) ? 32'(LOW_GAIN) : 32'(HIGH_GAIN));
++    end
++    write_config(CTRL_COMP | CTRL_DITHER | CTRL_SEQ | CTRL_BLACK, 8'd0, 9'd256, 9'd0, 9'd0, 5'd0);
++    push_legal_frame(LEGAL_VBLANK, BLACK_CONTENT + B_ZONES, 40);
++    push_idle(64);
++    push_frame_start(LEGAL_VBLANK);
++    wait_stream_done();
++    expect_count("sequences completed after the zone frame", models[primary].seq_done_count - done_before, 1);
++    for (int c = 0; c < 4; c++)
++      if (models[primary].gain_map(0, c) != 14'((c < 2) ? LOW_GAIN : HIGH_GAIN))
++        fail($sformatf("the sequence left zone (0, %0d) at gain %0d, the gain frames need %0d", c, models[primary].gain_map(0, c), (c < 2) ? LOW_GAIN : HIGH_GAIN));
++
++    // at the high gain about half of the plain codes of each color take n over 1023, beside codes that stay below
++    limited_before = models[primary].limited_residues;
++    black_frame("plain pixels at a high gain", B_PLAIN, 6, HIGH_GAIN_CYCLES, 41);
++    for (int c = 0; c < 3; c++)
++      expect_cases({colors[c], " over 1023 with a residue to clear"}, models[primary].limited_residues[c] - limited_before[c]);
++    black_frame("mixed content at a high gain", B_MIX, 6, HIGH_GAIN_CYCLES, 42);
++
++    // at the low gain codes 1 to 3 scale to 0 but still take their residues, and no pixel is black or reaches 1023
++    zero_before = models[primary].zero_product_residues;
++    black_frame("near-black pixels at a low gain", B_NEAR, 6, LOW_GAIN_CYCLES, 43, 1'b0);
++    expect_cases("pixels with a zero product and a residue pending", models[primary].zero_product_residues - zero_before);
++    black_frame("mixed content at a low gain", B_MIX, 6, LOW_GAIN_CYCLES, 44);
++  endtask
++
 +  task automatic run_black_level();
 +    bring_up();
 +    start_shadow();
@@ -373,6 +485,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +    apb_write(A_CTRL, {27'd0, CTRL_SEQ | CTRL_BLACK});
 +    apb_read_check(A_CTRL);
 +    black_frame("mixed content, dither off", B_MIX, 4, 64, 14, 1'b0);
++    black_gain_frames();
 +    settle_status();
 +    read_all_registers();
 +  endtask
