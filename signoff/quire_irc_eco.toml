@@ -121,6 +121,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan, so the chains exist only in the layout"
 
+# the revision's own hazard: black taken from the scaled value, which equals the code's test only at unity gain
+[[fault]]
+patch = "tests/cases/eco_black_from_value.patch"
+fails = "bench:run/test=black_level"
+
 [power]
 workload = "test=workload"
 
