@@ -84,8 +84,8 @@ eco-bench: eco-source
 SIGNOFF_DIR ?= build/signoff_full
 ECO_SIGNOFF_DIR ?= build/signoff_eco
 SIGNOFF_FLAGS ?= --record
-BASE_SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS ?= 7
+BASE_SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) synth
