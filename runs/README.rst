@@ -24,6 +24,7 @@ ir-2     9ee6e21      65         power and IR     n/a       n/a       n/a       
 grid     c17222e+grid 65         power, IR, DRC   +37.6     0         +6.0      n/a        0     n/a           grid_ir.rst
 third    fb77fc6      65         GDS, sign-off    +43.5     0         +8.0      n/a        0     7,392         third_full_pass.rst
 eco-1    6e8dc54      65         ECO, partial     +39.2     0         +8.3      n/a        0     7,407         eco_stage.rst
+eco-2    30c03f0      65         ECO, sign-off    +39.2     0         +8.3      n/a        0     7,407         eco_full_pass.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -40,10 +41,11 @@ on 4 gcell edges, which detailed routing resolved.
 times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
 
-``signoff.csv`` holds the figures of the run on record, the third full pass
-(SIGNOFF PASS for the base revision). The sign-off command
-writes it with ``--record``, as ``make signoff`` runs it, and it is committed
-as written.
+``signoff.csv`` holds the figures of the runs on record: the third full pass
+for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS. The
+sign-off command writes a configuration's rows with ``--record``, as ``make
+signoff`` runs it, and the file is committed as written. A release compares
+its figures with these rows and cannot write them.
 
 record-1 was ``make signoff`` at e3689fc, the release layout without the
 dither padding. Its workload passed on the routed netlist with the tripled
