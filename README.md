@@ -18,7 +18,9 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
 
-The base revision is **signed off**: `make signoff` in a clean clone at
+Both revisions are signed off, each in a recorded run of its own; release
+1.0, one `make signoff` with the sign-off command's `--release` bars for both
+revisions together, has not been run yet. The base revision is **signed off**: `make signoff` in a clean clone at
 commit fb77fc6 gave **SIGNOFF PASS quire_irc-base**, with every own check and
 all seven of their bad cases passing, in 3 hours 5 minutes
 (`runs/third_full_pass.rst`). Every figure of the table below comes from that
@@ -57,24 +59,32 @@ estimates.
 
 The ECO revision adds the black-level enable at CTRL bit 3 as a scripted
 stage on the routed base (`flow/eco.tcl`), with its RTL, model, testbench
-and specification changes as patches in `eco/`. It is **not signed off**: its
-whole sign-off run has not been made. Its checks so far (`runs/eco_stage.rst`,
-working tree at commits 6e8dc54 to 5d69d91) are:
+and specification changes as patches in `eco/`. It is **signed off**: in a
+clean clone at commit 30c03f0, built by `make signoff`, the ECO
+configuration gave **SIGNOFF PASS quire_irc-eco** (29 checks, 2 hours 21
+minutes on 15 jobs), and the own checks, the proofs and their bad cases
+passed (`runs/eco_full_pass.rst`). Every figure below comes from that run,
+and the targets of the table above hold for it as for the base.
 
-| item | result |
-|---|---|
-| cells added plus moved (limit 400) | 128 added, 0 moved, 13 removed, 0 resized (sign-off `frozen`) |
-| setup / hold | func +39.2 ps at SS, +8.3 ps at FF; shift +722.3 ps at SS (sign-off `slack`) |
-| worst path through the loop | +40.1 ps at SS (layout tool's report) |
-| frozen clock tree, pins, pin order, outline | unchanged but for 11 new flops on existing leaves |
-| proofs | ECO netlist equals the patched RTL; patched RTL with BLACK_EN clear equals the RTL of the freeze commit; both seen to fail on a bad input |
-| bench, coverage, mutants (patched RTL) | 12 runs pass; 99.68% lines; 29 of 30 and 19 of 20 mutants |
-| equiv, rtl, structure, crossings, routing, DRC, LVS, power, IR | pass; IR VDD 1.43%, VSS 1.01% |
-| own checks | insertion 304.2 ps, skew 30.9 ps, 16 chains shift, no unknown output after reset, SLVT 3.02% |
+| item | limit | measured |
+|---|---|---|
+| cells added plus moved | <= 400 | 128 added, 0 moved, 13 removed, 0 resized (sign-off `frozen`, `goals`) |
+| frozen clock tree, pins, pin order, outline | unchanged | unchanged but for the 11 new flops on existing leaves |
+| setup, pixel clock at SS | >= 0 | +39.2 ps (TT +292.5, FF +351.2); shift +722.3 ps |
+| hold at SS, TT, FF | >= 0 | +8.3 ps worst (FF), +21.5 ps at SS |
+| pix_clk insertion, skew | <= 350 ps, <= 80 ps | 304.2 ps; 30.9 / 21.9 / 17.7 ps at SS / TT / FF |
+| SLVT share | <= 28% | 3.02% of standard cells |
+| static IR drop | <= 3% | VDD 1.43%, VSS 1.01%, at 35.5 mW |
+| bench, gate-level runs | every run passes | 12 runs on the RTL, 24 items on both netlists |
+| coverage, mutants | 90% lines, 85% / 70% caught | 99.68% lines, 99.20% branches; 29 of 30 and 19 of 20 |
+| proofs | proved, each bad case found | ECO netlist equals the patched RTL; the patched RTL with BLACK_EN clear equals the RTL of the freeze commit |
+| DRC, LVS | as the base | no marker beyond the 14 stock rules; LVS clean |
 
-Gate-level simulation of the bench on the ECO netlists, and the ECO's whole
-sign-off run beside the base's, are the next step; `make signoff` now runs
-both.
+Two later commits strengthen the ECO's checks without changing its RTL or
+layout: test=black_level now also runs at gains of 512 and 16,383 after one
+legal frame, and the ECO configuration plants a fault (black taken from the
+scaled values) that this run catches. They have not yet run inside a whole
+sign-off run.
 
 ## What is closed and what is open
 
@@ -86,7 +96,8 @@ Closed:
 - The full RTL at 65 curve points, the reference model and the
   self-checking testbench with nine runs, and a fault of the sign-off
   configuration that adds a register to the residue recursion, which the
-  bench catches.
+  bench catches. The ECO revision's bench adds three runs, and its
+  configuration a fault that takes black from the scaled values.
 - Floorplan, power grid derived from the block's current, scan (16 chains),
   placement with the dither unit at lower density for the ECO, clock tree,
   routing, fill, GDS and the hand-off views of both revisions.
@@ -99,14 +110,21 @@ Closed:
   clean clone at commit c404839 with an empty HOME, the ECO revision's bench
   included.
 
+- The ECO revision: patches, ECO stage on the routed base, its views, the
+  proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
+  whose figures now stand in `runs/signoff.csv` beside the base's.
+
 Open:
 
-- The ECO revision's sign-off: its gate-level simulation and its whole
-  sign-off run beside the base's (`make signoff` now runs both), and then
-  release 1.0. Every check of the ECO revision that has run passes.
-- Two revisions' sign-off side by side needs about twice the gate-level
-  simulation of one, about 3.5 to 4.5 hours on this machine, because the
+- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
+  which runs both revisions' sign-off side by side with the release bars and
+  compares their figures with `runs/signoff.csv`. By the two recorded runs,
+  the gate-level starts of both revisions need about 175,000 job-seconds, so
+  the release takes about four hours on this machine's 15 cores, because the
   routed netlist simulates at about 2.7 us/s (`runs/gatesim_speed.rst`).
+- The ECO bench's gain frames and the ECO configuration's fault, added after
+  the ECO's recorded run, have passed in the bench and fault checks alone
+  (`make eco-bench`, CI), not yet in a whole sign-off run.
 
 Other weaknesses that are known and listed here because no check fails on
 them:
@@ -129,9 +147,12 @@ them:
   cycles as known, where the specification leaves them open. The block
   differs from it at 15 cycles or less. The bench uses 31 only, where both
   agree.
-- The ECO bench runs at unity gain, so an output above 1023 before the limit
-  (n over 1023) is not reached in its black-level runs, and black is never
-  judged against a nonzero code that scales to 0.
+- The ECO bench reaches gains away from unity in one part of test=black_level
+  only, on zone row 0 with gains of 512 and 16383, so blending between rows
+  at those gains is not exercised. The counts of its cases (n over 1023 with
+  a residue, zero products with a residue pending) come from the reference
+  model, so they show that the stimulus holds the cases, not that a second
+  model agrees.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 
@@ -190,7 +211,7 @@ placed DEF.
 | `make finish gds views` | clock tree, routing, fill, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
 | `make eco eco-views` | the ECO revision: patched sources in `build/eco/src`, their synthesis, the ECO stage on the routed base into `build/layout_eco/`, and its views in `build/views_eco/` |
 | `make eco-proof`, `make eco-equiv` | the patched RTL with BLACK_EN clear against the freeze commit's RTL, and the ECO layout's netlist against the patched RTL; `-bad` targets show each failing |
-| `make signoff` | both revisions from a clean checkout, their sign-off runs side by side with `--record`, the own checks of both layouts with their bad cases, and the ECO proofs |
+| `make signoff` | both revisions from a clean checkout, their sign-off runs side by side with `--record` (7 and 8 jobs), the own checks of both layouts with their bad cases, and the ECO proofs; `SIGNOFF_FLAGS=--release` for a release, which compares with the committed record instead |
 | `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make memory-models` | the SRAM models against their bench |
 | `make equiv` | equivalence of a netlist against the RTL |
