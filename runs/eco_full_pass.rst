@@ -91,6 +91,15 @@ the other four   2 to 8 s          19 to 39 s
 The starts took about 81,400 job-seconds, against 85,700 for the base's in
 the third full pass.
 
+Layout
+------
+
+``doc/layout_eco.png`` is the ECO layout of this run, drawn by
+``scripts/layout_picture.tcl`` in ``make eco`` and scaled to 800 pixels wide
+and 128 colors with ImageMagick. At this scale it cannot be told from the
+base's picture, since the 128 new cells sit in fill sites beside the
+dither unit's loop.
+
 Own checks on the ECO layout
 ----------------------------
 
@@ -115,5 +124,13 @@ changing its RTL or layout, so this run's figures stand for them. The run
 test=black_level now ends with one legal frame whose blanking sequence sets
 gains of 512 and 16,383, which adds about 5.6 million pixel cycles to that
 run. The ECO configuration gained a fault that takes the black flag from the
-scaled values, which test=black_level catches. Neither has run in a whole
-sign-off run yet.
+scaled values, which test=black_level catches in a run of the fault check
+alone (278 s). Neither has run in a whole sign-off run yet.
+
+The new test=black_level ran on both ECO netlists of this run with the
+simulator built by this run's gate-level commands (from its ``gatesim``
+folder), only the bench files taken from commit 051ee75, from the same four
+starts. All eight passed, with every frame of the run reported. A start took
+199 to 208 s on the synthesized netlist and 1,861 to 1,911 s on the routed
+one (3.0 us/s), so the run adds about 8,400 job-seconds to the ECO's
+gate-level simulation.
