@@ -18,9 +18,11 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
 
-Both revisions are signed off, each in a recorded run of its own; release
+Both revisions are signed off, each in a recorded run of its own. Release
 1.0, one `make signoff` with the sign-off command's `--release` bars for both
-revisions together, has not been run yet. The base revision is **signed off**: `make signoff` in a clean clone at
+revisions together, has not been run yet.
+
+The base revision is **signed off**: `make signoff` in a clean clone at
 commit fb77fc6 gave **SIGNOFF PASS quire_irc-base**, with every own check and
 all seven of their bad cases passing, in 3 hours 5 minutes
 (`runs/third_full_pass.rst`). Every figure of the table below comes from that
@@ -83,8 +85,9 @@ and the targets of the table above hold for it as for the base.
 Two later commits strengthen the ECO's checks without changing its RTL or
 layout: test=black_level now also runs at gains of 512 and 16,383 after one
 legal frame, and the ECO configuration plants a fault (black taken from the
-scaled values) that this run catches. They have not yet run inside a whole
-sign-off run.
+scaled values), which test=black_level catches in a run of the fault check
+alone (278 s). They have
+not yet run inside a whole sign-off run.
 
 ## What is closed and what is open
 
@@ -106,10 +109,9 @@ Closed:
   and the SRAM models' bench, each seen to fail on its bad input under
   `tests/cases/`.
 - The note on how the diffusion loop was closed (`doc/loop.rst`).
-- CI (`make ci` through `.ci/run`) passed in 19.95 minutes (1,197 s) in a
-  clean clone at commit c404839 with an empty HOME, the ECO revision's bench
-  included.
-
+- CI (`make ci` through `.ci/run`) passed in 18.6 minutes (1,114 s) in a
+  clean clone at commit ad26571 with an empty HOME, the ECO revision's bench
+  with its gain frames included.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures now stand in `runs/signoff.csv` beside the base's.
@@ -124,7 +126,9 @@ Open:
   routed netlist simulates at about 2.7 us/s (`runs/gatesim_speed.rst`).
 - The ECO bench's gain frames and the ECO configuration's fault, added after
   the ECO's recorded run, have passed in the bench and fault checks alone
-  (`make eco-bench`, CI), not yet in a whole sign-off run.
+  (`make eco-bench`, CI) and, for the gain frames, on both ECO netlists from
+  four starts each (`runs/eco_full_pass.rst`), but not yet in a whole
+  sign-off run.
 
 Other weaknesses that are known and listed here because no check fails on
 them:
