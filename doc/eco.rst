@@ -936,16 +936,18 @@ Sign-off
 ~~~~~~~~
 
 The ECO's sign-off configuration runs the full sign-off to the same limits,
-in both modes and at both corners. Its equivalence check takes the
+in both modes and at the three corners. Its equivalence check takes the
 resynthesized netlist and its RTL check the patched RTL. Its [frozen] table
 starts from the base's final DEF and keeps the clock tree, the pins, their
 order and the outline. The 11 new sinks on existing leaves are listed as
 exceptions, with the reason that the requirements let new flops join existing
 clock leaves. Placement is not kept, because the ECO removes cells, and the
-goal on the frozen check's figures holds added and moved instances to 400. The project's own checks
-run again on the ECO layout, among them the clock insertion and skew, the
-scan shift through all chains, the four-state reset check and the floorplan
-and scan rules.
+goal on the frozen check's figures holds added and moved instances to 400.
+The configuration's own fault takes the black flag from the scaled values
+instead of the input codes, which test=black_level must catch. The project's
+own checks run again on the ECO layout, among them the clock insertion and
+skew, the scan shift through all chains, the four-state reset check and the
+floorplan and scan rules.
 
 Testbench
 ~~~~~~~~~
