@@ -945,9 +945,10 @@ clock leaves. Placement is not kept, because the ECO removes cells, and the
 goal on the frozen check's figures holds added and moved instances to 400.
 The configuration's own fault takes the black flag from the scaled values
 instead of the input codes, which test=black_level must catch. The project's
-own checks run again on the ECO layout, among them the clock insertion and
-skew, the scan shift through all chains, the four-state reset check and the
-floorplan and scan rules.
+own checks run again on the ECO layout: the clock insertion and skew, the
+scan shift through all chains, the four-state reset check and the SLVT share.
+The floorplan and scan-rule check of the placed design is not run again,
+because the ECO keeps the floorplan, which the frozen check holds.
 
 Testbench
 ~~~~~~~~~
