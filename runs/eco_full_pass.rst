@@ -134,3 +134,10 @@ starts. All eight passed, with every frame of the run reported. A start took
 199 to 208 s on the synthesized netlist and 1,861 to 1,911 s on the routed
 one (3.0 us/s), so the run adds about 8,400 job-seconds to the ECO's
 gate-level simulation.
+
+Before a release, which compares its figures with ``runs/signoff.csv``, both
+configurations ran in the same clone and build with ``--only size,placement,
+routing,slack,exceptions,bench,record``. The record check passed 15 of 15
+items for each, so the base's rows of the third full pass and the ECO's of
+this run match what the build of commit 30c03f0 gives. Power and the ECO's
+cell count were not measured by that partial run.
