@@ -141,3 +141,9 @@ routing,slack,exceptions,bench,record``. The record check passed 15 of 15
 items for each, so the base's rows of the third full pass and the ECO's of
 this run match what the build of commit 30c03f0 gives. Power and the ECO's
 cell count were not measured by that partial run.
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 658d8a4
+then started both revisions' runs with the release bars, and was stopped
+after 18 minutes of sign-off with no error. By then 21 checks of the base
+(up to rtl) and 19 of the ECO (up to sdc) had passed, and none had failed.
+It has no verdict.
