@@ -145,5 +145,5 @@ cell count were not measured by that partial run.
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone at commit 658d8a4
 then started both revisions' runs with the release bars, and was stopped
 after 18 minutes of sign-off with no error. By then 21 checks of the base
-(up to rtl) and 19 of the ECO (up to sdc) had passed, and none had failed.
+(bench, rtl and coverage among them) and 19 of the ECO had passed, and none had failed.
 It has no verdict.
