@@ -337,7 +337,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
 +      end
 +      B_ZONES: begin
 +        // zone columns 2 and 3 of every four hot, the others cold
-+        level = ((x / 80) % 4 >= 2) ? 3072 : 0;
++        level = ((x / ZONE_PITCH) % 4 >= 2) ? 3072 : 0;
 +        pixel = {12'(level + noise % 1024), 12'(level + (noise >> 10) % 1024), 12'(level + (noise >> 20) % 1024)};
 +      end
 +      default: begin
