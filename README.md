@@ -109,8 +109,8 @@ Closed:
   and the SRAM models' bench, each seen to fail on its bad input under
   `tests/cases/`.
 - The note on how the diffusion loop was closed (`doc/loop.rst`).
-- CI (`make ci` through `.ci/run`) passed in 18.6 minutes (1,114 s) in a
-  clean clone at commit ad26571 with an empty HOME, the ECO revision's bench
+- CI (`make ci` through `.ci/run`) passed in 19.9 minutes (1,195 s) in a
+  clean clone at commit ef0f1cf with an empty HOME, the ECO revision's bench
   with its gain frames included.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
