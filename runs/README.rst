@@ -25,6 +25,7 @@ grid     c17222e+grid 65         power, IR, DRC   +37.6     0         +6.0      
 third    fb77fc6      65         GDS, sign-off    +43.5     0         +8.0      n/a        0     7,392         third_full_pass.rst
 eco-1    6e8dc54      65         ECO, partial     +39.2     0         +8.3      n/a        0     7,407         eco_stage.rst
 eco-2    30c03f0      65         ECO, sign-off    +39.2     0         +8.3      n/a        0     7,407         eco_full_pass.rst
+rel-1.0  4861065      65         release, both    +43.5     0         +8.0      n/a        0     7,392         release_1_0.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -36,6 +37,11 @@ its bad case, the equivalence proof of the placed scan netlist, and the early
 sign-off check on the placed DEF. The release row's cell area counts taps
 and hold buffers, and its overflow is the 4 tracks that global routing left
 on 4 gcell edges, which detailed routing resolved.
+
+rel-1.0 is release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone, both revisions signed off side by side with the release bars and
+compared with ``signoff.csv``. Its row gives the base revision's figures; the
+ECO revision's are +39.2 ps, +8.3 ps and 7,407 um2, as in eco-2.
 
 ``gatesim_speed.rst`` records why the routed netlist simulates about ten
 times slower than the synthesized one in the sign-off command's gate-level
