@@ -12,42 +12,49 @@ file on its own 100 MHz clock.
 
 ![Routed base layout](doc/layout.png)
 
-The picture is the routed base layout of the run on record (see below), with
+The picture is the routed base layout of release 1.0 (see below), with
 the supply nets hidden, drawn by `scripts/layout_picture.tcl` in `make finish`
 and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
 
-Both revisions are signed off, each in a recorded run of its own. Release
-1.0, one `make signoff` with the sign-off command's `--release` bars for both
-revisions together, has not been run yet.
+**Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone at that commit, with an empty HOME and build folder, built
+both revisions from the sources and signed them off side by side with the
+sign-off command's release bars: **SIGNOFF PASS quire_irc-base** (30 checks)
+and **SIGNOFF PASS quire_irc-eco** (31 checks), the record check matching
+every figure of `runs/signoff.csv`, and every own check, proof and bad case
+passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). Every figure of the
+table below comes from that run. The pending list is empty.
 
-The base revision is **signed off**: `make signoff` in a clean clone at
-commit fb77fc6 gave **SIGNOFF PASS quire_irc-base**, with every own check and
-all seven of their bad cases passing, in 3 hours 5 minutes
-(`runs/third_full_pass.rst`). Every figure of the table below comes from that
-run. The pending list is empty. RTL freeze is declared at commit 5334db3
-(`signoff/rtl_freeze`), and the base layout of this run is the frozen start
-of the ECO revision. The block is one level, so flat timing across a
-hierarchy does not apply to it.
+The base revision is the frozen layout of RTL freeze commit 5334db3
+(`signoff/rtl_freeze`). The ECO revision adds the black-level enable at
+CTRL bit 3 as a scripted stage on the routed base (`flow/eco.tcl`), with its
+RTL, model, testbench and specification changes as patches in `eco/`. The
+block is one level, so flat timing across a hierarchy does not apply to it.
 
-| target (specification) | limit | measured | source |
-|---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS, in both modes | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | sign-off `slack`, shift |
-| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | sign-off `sdc` |
-| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | own clock check |
-| pix_clk skew | <= 80 ps | 30.9 ps at SS, 22.0 ps at TT, 17.7 ps at FF | own clock check |
-| SLVT share of cells | <= 28% | 3.02% of standard cells | own SLVT check |
-| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | bench, workload run |
-| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | bench, workload run |
-| pixel in to pixel out | <= 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.5 mW (TT, workload) | sign-off `ir`, `power` |
-| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | floorplan check, sign-off `placement` |
-| routing layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
-| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | sign-off `size`, `placement` |
-| DRC, LVS | no class of error beyond a stock block's | DRC: no marker beyond the 14 rules that stock blocks also break (74 of 368 windows); LVS clean | sign-off `drc`, `lvs` |
+| target (specification) | limit | base | ECO | source |
+|---|---|---|---|---|
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | sign-off `slack`, shift |
+| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | sign-off `sdc` |
+| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | own clock check |
+| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | own clock check |
+| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | own SLVT check |
+| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | bench, workload run |
+| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | bench, workload run |
+| pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | bench, workload run |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | sign-off `ir`, `power` |
+| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | floorplan check, sign-off `placement`, `frozen` |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing` |
+| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | sign-off `size`, `placement` |
+| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | sign-off `frozen`, `goals` |
+| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | sign-off `frozen` |
+| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
 given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
@@ -57,37 +64,20 @@ drops 1.93% on VDD (`runs/grid_ir.rst`). Power and IR rest on the
 typical-only SRAM views and the SRAM power of the specification, so they are
 estimates.
 
-### ECO revision
+The figures equal those of the runs that wrote `runs/signoff.csv`: the
+third full pass of the base at commit fb77fc6 (`runs/third_full_pass.rst`)
+and the ECO revision's first whole run at commit 30c03f0
+(`runs/eco_full_pass.rst`), which hold the diagnosis behind them. The
+release was the first whole sign-off run of the ECO bench's gain frames
+(test=black_level at gains of 512 and 16,383) and of the ECO configuration's
+fault, which that bench run catches.
 
-The ECO revision adds the black-level enable at CTRL bit 3 as a scripted
-stage on the routed base (`flow/eco.tcl`), with its RTL, model, testbench
-and specification changes as patches in `eco/`. It is **signed off**: in a
-clean clone at commit 30c03f0, built by `make signoff`, the ECO
-configuration gave **SIGNOFF PASS quire_irc-eco** (29 checks, 2 hours 21
-minutes on 15 jobs), and the own checks, the proofs and their bad cases
-passed (`runs/eco_full_pass.rst`). Every figure below comes from that run,
-and the targets of the table above hold for it as for the base.
+![Routed ECO layout](doc/layout_eco.png)
 
-| item | limit | measured |
-|---|---|---|
-| cells added plus moved | <= 400 | 128 added, 0 moved, 13 removed, 0 resized (sign-off `frozen`, `goals`) |
-| frozen clock tree, pins, pin order, outline | unchanged | unchanged but for the 11 new flops on existing leaves |
-| setup, pixel clock at SS | >= 0 | +39.2 ps (TT +292.5, FF +351.2); shift +722.3 ps |
-| hold at SS, TT, FF | >= 0 | +8.3 ps worst (FF), +21.5 ps at SS |
-| pix_clk insertion, skew | <= 350 ps, <= 80 ps | 304.2 ps; 30.9 / 21.9 / 17.7 ps at SS / TT / FF |
-| SLVT share | <= 28% | 3.02% of standard cells |
-| static IR drop | <= 3% | VDD 1.43%, VSS 1.01%, at 35.5 mW |
-| bench, gate-level runs | every run passes | 12 runs on the RTL, 24 items on both netlists |
-| coverage, mutants | 90% lines, 85% / 70% caught | 99.68% lines, 99.20% branches; 29 of 30 and 19 of 20 |
-| proofs | proved, each bad case found | ECO netlist equals the patched RTL; the patched RTL with BLACK_EN clear equals the RTL of the freeze commit |
-| DRC, LVS | as the base | no marker beyond the 14 stock rules; LVS clean |
-
-Two later commits strengthen the ECO's checks without changing its RTL or
-layout: test=black_level now also runs at gains of 512 and 16,383 after one
-legal frame, and the ECO configuration plants a fault (black taken from the
-scaled values), which test=black_level catches in a run of the fault check
-alone (278 s). They have
-not yet run inside a whole sign-off run.
+The ECO layout of the release, drawn like the base's; at this scale it
+cannot be told from it, since the 128 new cells sit in fill sites beside the
+dither unit's loop. The release's layouts draw both committed pictures pixel
+for pixel.
 
 ## What is closed and what is open
 
@@ -114,21 +104,13 @@ Closed:
   with its gain frames included.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
-  whose figures now stand in `runs/signoff.csv` beside the base's.
+  whose figures stand in `runs/signoff.csv` beside the base's.
+- Release 1.0 at commit 4861065: both revisions signed off in one `make
+  signoff SIGNOFF_FLAGS=--release` from a clean clone, 4 hours 7 minutes on
+  15 cores, about 166,000 job-seconds of it gate-level simulation
+  (`runs/release_1_0.rst`).
 
-Open:
-
-- Release 1.0: `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
-  which runs both revisions' sign-off side by side with the release bars and
-  compares their figures with `runs/signoff.csv`. By the two recorded runs,
-  the gate-level starts of both revisions need about 175,000 job-seconds, so
-  the release takes about four hours on this machine's 15 cores, because the
-  routed netlist simulates at about 2.7 us/s (`runs/gatesim_speed.rst`).
-- The ECO bench's gain frames and the ECO configuration's fault, added after
-  the ECO's recorded run, have passed in the bench and fault checks alone
-  (`make eco-bench`, CI) and, for the gain frames, on both ECO netlists from
-  four starts each (`runs/eco_full_pass.rst`), but not yet in a whole
-  sign-off run.
+Open: nothing of the specification's targets. Release 1.0 is the hand-off.
 
 Other weaknesses that are known and listed here because no check fails on
 them:
@@ -157,6 +139,13 @@ them:
   a residue, zero products with a residue pending) come from the reference
   model, so they show that the stimulus holds the cases, not that a second
   model agrees.
+- The sign-off command's `rtl` check leaves 264 of the base's 10,740
+  registers (259 of the ECO's 10,751), in products and sums of the gain,
+  curve, heat table, luma and map units, to 64 random runs of 20,000 cycles,
+  and says it is not a full proof. The project's own equivalence proofs of
+  both routed netlists against their RTL are full; that of the base ran after
+  the release by hand (`make equiv`, `runs/release_1_0.rst`), since `make
+  signoff` proves only the ECO netlist.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 
