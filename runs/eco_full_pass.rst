@@ -125,7 +125,8 @@ test=black_level now ends with one legal frame whose blanking sequence sets
 gains of 512 and 16,383, which adds about 5.6 million pixel cycles to that
 run. The ECO configuration gained a fault that takes the black flag from the
 scaled values, which test=black_level catches in a run of the fault check
-alone (278 s). Neither has run in a whole sign-off run yet.
+alone (278 s). Neither had run in a whole sign-off run then; both passed in
+release 1.0 (``release_1_0.rst``).
 
 The new test=black_level ran on both ECO netlists of this run with the
 simulator built by this run's gate-level commands (from its ``gatesim``
