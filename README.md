@@ -27,11 +27,12 @@ every figure of `runs/signoff.csv`, and every own check, proof and bad case
 passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). Every figure of the
 table below comes from that run. The pending list is empty.
 
-The base revision is the frozen layout of RTL freeze commit 5334db3
-(`signoff/rtl_freeze`). The ECO revision adds the black-level enable at
-CTRL bit 3 as a scripted stage on the routed base (`flow/eco.tcl`), with its
-RTL, model, testbench and specification changes as patches in `eco/`. The
-block is one level, so flat timing across a hierarchy does not apply to it.
+RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`), and the
+base revision's routed layout is the frozen start of the ECO revision, which
+adds the black-level enable at CTRL bit 3 as a scripted stage on the routed
+base (`flow/eco.tcl`), with its RTL, model, testbench and specification
+changes as patches in `eco/`. The block is one level, so flat timing across
+a hierarchy does not apply to it.
 
 | target (specification) | limit | base | ECO | source |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ block is one level, so flat timing across a hierarchy does not apply to it.
 | frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | sign-off `frozen` |
 | bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | sign-off `bench`, `gatesim` |
 | coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs |
+| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
 | DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
