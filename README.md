@@ -100,9 +100,11 @@ Closed:
   and the SRAM models' bench, each seen to fail on its bad input under
   `tests/cases/`.
 - The note on how the diffusion loop was closed (`doc/loop.rst`).
-- CI (`make ci` through `.ci/run`) passed in 19.9 minutes (1,195 s) in a
-  clean clone at commit ef0f1cf with an empty HOME, the ECO revision's bench
-  with its gain frames included.
+- CI (`make ci` through `.ci/run`) passed in 30.3 minutes (1,816 s) in a
+  clean clone at commit 9d80a41 with an empty HOME, the ECO revision's bench
+  with its gain frames included. The same checks took 1,195 s at commit
+  ef0f1cf; the mutant check, the longest, took 1,812 s against 1,192 s, with
+  no other run on the machine.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
