@@ -25,7 +25,8 @@ sign-off command's release bars: **SIGNOFF PASS quire_irc-base** (30 checks)
 and **SIGNOFF PASS quire_irc-eco** (31 checks), the record check matching
 every figure of `runs/signoff.csv`, and every own check, proof and bad case
 passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). Every figure of the
-table below comes from that run. The pending list is empty.
+table below comes from that run. Nothing is pending: no check is waived or
+left unmet.
 
 RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`), and the
 base revision's routed layout is the frozen start of the ECO revision, which
@@ -103,8 +104,8 @@ Closed:
 - CI (`make ci` through `.ci/run`) passed in 30.3 minutes (1,816 s) in a
   clean clone at commit 9d80a41 with an empty HOME, the ECO revision's bench
   with its gain frames included. The same checks took 1,195 s at commit
-  ef0f1cf; the mutant check, the longest, took 1,812 s against 1,192 s, with
-  no other run on the machine.
+  ef0f1cf; the mutant check, the longest, took 1,812 s against 1,192 s,
+  though no other run shared the machine with this one.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
