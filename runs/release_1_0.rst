@@ -31,8 +31,8 @@ Seconds from each run's start until a check reported, the two runs sharing
 the machine::
 
    base                                                  ECO
-   PASS  lock .. slack (42 of 42)         250 s          PASS  lock .. slack, frozen        181 s
-   PASS  equiv, crossings, lvs            187 s          PASS  equiv, crossings, lvs        311 s
+   PASS  lock .. crossings, equiv, lvs    187 s          PASS  lock .. slack, frozen        181 s
+   PASS  electrical .. slack (42 of 42)   250 s          PASS  equiv, crossings, lvs        311 s
    PASS  routing      6 of 6          2,828 s            PASS  clocks, constrained, sdc     505 s
    PASS  clocks, constrained, sdc     6,003 s            PASS  bench       16 of 16         539 s
    PASS  bench       13 of 13         6,201 s            PASS  coverage     3 of 3        1,952 s

@@ -111,7 +111,7 @@ Closed:
   whose figures stand in `runs/signoff.csv` beside the base's.
 - Release 1.0 at commit 4861065: both revisions signed off in one `make
   signoff SIGNOFF_FLAGS=--release` from a clean clone, 4 hours 7 minutes on
-  15 cores, about 166,000 job-seconds of it gate-level simulation
+  15 cores, with about 166,000 job-seconds of gate-level simulation
   (`runs/release_1_0.rst`).
 
 Open: nothing of the specification's targets. Release 1.0 is the hand-off.
