@@ -66,6 +66,20 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	  bash tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(RTL_FILES)
 	touch $@
 
+# the same proof on a copy of the netlist whose vout_de port buffer is an inverter must find the
+# difference, and nothing else counts
+EQUIV_BAD_DIR := build/equiv/$(EQUIV_NAME)_bad
+
+equiv-bad: FORCE | $(EQUIV_NETLIST)
+	mkdir -p $(EQUIV_BAD_DIR)/input
+	sed -E -z -f tests/cases/invert_vout_de.sed $(EQUIV_NETLIST) > $(EQUIV_BAD_DIR)/input/$(DESIGN_NAME).v
+	test "$$(diff $(EQUIV_NETLIST) $(EQUIV_BAD_DIR)/input/$(DESIGN_NAME).v | grep -c '^>')" -eq 1
+	status=0; THREADS=$(THREADS) SYNTH_STAGES=$(SYNTH_STAGES) DESIGN_NAME=$(DESIGN_NAME) \
+	  bash tools/equiv.sh $(EQUIV_BAD_DIR)/input/$(DESIGN_NAME).v $(EQUIV_BAD_DIR)/job $(RTL_FILES) \
+	  > $(EQUIV_BAD_DIR)/equiv.log 2>&1 || status=$$?; \
+	  tail -3 $(EQUIV_BAD_DIR)/equiv.log; test $$status -eq 1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_DIR)/job/equiv.log
+
 # simulator, for a bench run by hand: make sim TEST=workload SEED=1
 TEST ?= workload
 SEED ?= 1
