@@ -52,6 +52,14 @@ set width_for_utilization [expr {$core_target / $core_height}]
 set core_sites [expr {round(($width_for_aspect + $width_for_utilization) / 2.0 / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 
+# a grade that drops into an outline already on the chip gives its rows and sites
+if {$::env(CORE_ROWS) ne ""} {
+  set core_rows $::env(CORE_ROWS)
+  set core_sites $::env(CORE_SITES)
+  set core_height [expr {$core_rows * $row_height}]
+  set core_width [expr {$core_sites * $site_width}]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -14,6 +14,8 @@ PYTHON_EXE ?= python3
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
+export CORE_ROWS ?=
+export CORE_SITES ?=
 export MACRO_HALO = 2
 export MACRO_CHANNEL = 14
 export MACRO_STACK_ROWS = 8
@@ -48,7 +50,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SETUP_MISS = 30
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
-LAYOUT_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL MACRO_STACK_ROWS \
+LAYOUT_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES MACRO_HALO MACRO_CHANNEL MACRO_STACK_ROWS \
   APB_WINDOW TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_MAX_LENGTH PLACE_DENSITY DITHER_PADDING \
   NUM_THREADS PNR
 
@@ -68,7 +70,8 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x28 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --scan $(LAYOUT_DIR)/3_scan.def \
-  --chains $(LAYOUT_DIR)/scan_chains.txt --settings $(FLOW_DIR)layout.mk --lef $(LAYOUT_LEFS)
+  --chains $(LAYOUT_DIR)/scan_chains.txt --settings $(FLOW_DIR)layout.mk --lef $(LAYOUT_LEFS) \
+  $(if $(CORE_ROWS),--outline $(CORE_ROWS) $(CORE_SITES))
 
 # what the top-level CI and early sign-off run on
 EARLY_INPUT := $(LAYOUT_DIR)/6_place.def

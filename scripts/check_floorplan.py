@@ -316,9 +316,19 @@ def check(arguments):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = float(settings["CORE_UTILIZATION"])
-    report.rule("utilization", abs(utilization - target) <= 1.0,
-                f"{utilization:.2f} % = ({cell_area:.1f} um2 cells + {macro_area:.1f} um2 macros) / "
-                f"{core_area:.1f} um2 core ({core_width:.3f} x {core_height:.3f} um), target {target:g} % +- 1")
+    sizes = (f"{utilization:.2f} % = ({cell_area:.1f} um2 cells + {macro_area:.1f} um2 macros) / "
+             f"{core_area:.1f} um2 core ({core_width:.3f} x {core_height:.3f} um)")
+
+    # a given outline must be met exactly, and its netlist may fill it up to the target
+    if arguments.outline:
+        rows, sites = arguments.outline
+        row_count = len({row[2] for row in placed["rows"]})
+        site_count = round((core[2] - core[0]) / site_width)
+        report.rule("outline", row_count == rows and site_count == sites,
+                    f"{row_count} rows of {site_count} sites, given {rows} of {sites}")
+        report.rule("utilization", utilization <= target + 1.0, f"{sizes}, at most {target + 1.0:g} % in the given outline")
+    else:
+        report.rule("utilization", abs(utilization - target) <= 1.0, f"{sizes}, target {target:g} % +- 1")
     aspect = die_width / die_height
     target_aspect = float(settings["CORE_ASPECT_RATIO"])
     report.rule("aspect", abs(aspect / target_aspect - 1.0) <= 0.01 and die_width > die_height,
@@ -653,6 +663,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain list")
     parser.add_argument("--settings", required=True, help="make file with the flow's settings")
     parser.add_argument("--lef", required=True, nargs="+", help="technology LEF first, then cells and macros")
+    parser.add_argument("--outline", type=int, nargs=2, metavar=("ROWS", "SITES"),
+                        help="core given in rows and sites, in place of the utilization target")
     arguments = parser.parse_args()
     try:
         arguments.site_text = "".join(open(path).read() for path in arguments.lef)

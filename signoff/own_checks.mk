@@ -107,11 +107,13 @@ bad-scan-shift:
 	! cmp -s $(OWN_NETLIST) $(OWN_CASES)/scan_crossed_inputs.v
 	$(call expect_failure,$(call scan_shift,$(OWN_CASES)/scan_crossed_inputs.v,$(OWN_CHAINS),$(OWN_CASES)/scan_shift),$(OWN_CASES)/scan_shift.log,^FAIL chain [0-9]+ scan_in\[3\] )
 
+OUTPUT_SOURCE = $(filter %/irc_output.sv,$(RTL_FILES))
+
 bad-reset-x:
 	mkdir -p $(OWN_CASES)
-	sed -E -f tests/cases/reset_x_pixels_outside_de.sed rtl/irc_output.sv > $(OWN_CASES)/irc_output.sv
-	! cmp -s rtl/irc_output.sv $(OWN_CASES)/irc_output.sv
-	$(call expect_failure,$(call reset_x,rtl_pixels_outside_de,$(patsubst rtl/irc_output.sv,$(OWN_CASES)/irc_output.sv,$(RTL_FILES))),$(OWN_CASES)/reset_x.log,^FAIL rtl_pixels_outside_de vout_pix: )
+	sed -E -f tests/cases/reset_x_pixels_outside_de.sed $(OUTPUT_SOURCE) > $(OWN_CASES)/irc_output.sv
+	! cmp -s $(OUTPUT_SOURCE) $(OWN_CASES)/irc_output.sv
+	$(call expect_failure,$(call reset_x,rtl_pixels_outside_de,$(patsubst $(OUTPUT_SOURCE),$(OWN_CASES)/irc_output.sv,$(RTL_FILES))),$(OWN_CASES)/reset_x.log,^FAIL rtl_pixels_outside_de vout_pix: )
 
 bad-slvt-share:
 	mkdir -p $(OWN_CASES)
