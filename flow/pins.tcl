@@ -1,3 +1,9 @@
+# a grade that drops into an earlier layout's place takes its pins as listed
+if {$::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+  return
+}
+
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {

@@ -23,6 +23,22 @@ repair_hold
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_hold
 global_route -start_incremental
+
+# the repair splits loads of a late net onto its driver, which can leave flops on a reset port;
+# loads of an input port other than buffers and inverters get a port buffer of their own
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  set logic_loads [lmap pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+    set pin
+  }]
+  if {[llength $logic_loads]} {
+    set name [regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $logic_loads -buffer_name port_$name -net_name port_$name
+    puts "route: [llength $logic_loads] loads of [get_full_name $port] behind a port buffer"
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/congestion_repaired.rpt
 
