@@ -1,0 +1,2 @@
+read_db $::env(PINS_LAYOUT)
+write_pin_placement $::env(PINS_FILE)
