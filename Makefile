@@ -20,7 +20,7 @@ BENCH_FILES := $(call json_field,bench files)
 ECO_SOURCE := build/eco/src
 SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff eco-source eco-bench
+.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff fast-signoff eco-source eco-bench
 FORCE:
 
 include tools/tools.mk
@@ -31,6 +31,7 @@ include tools/tools.mk
 SIGNOFF_JOBS ?= 12
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 -include flow/layout.mk
+-include flow/fast.mk
 -include signoff/own_checks.mk
 
 synth: $(SYNTH_NETLIST)
@@ -91,6 +92,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) finish gds views
 	$(MAKE) eco eco-views eco-equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/final.v EQUIV_NAME=base_final
 	mkdir -p $(SIGNOFF_DIR) $(ECO_SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(BASE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 \
 	  && echo 0 > $(SIGNOFF_DIR).rc || echo $$? > $(SIGNOFF_DIR).rc & \
@@ -105,20 +107,49 @@ signoff:
 	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
 	test "$$(cat $(ECO_SIGNOFF_DIR).rc)" = 0
 
-# the function checks run beside the models' bench, synthesis, placement and the proof, which
-# take THREADS cores for their first minutes; the mutants then run alone, so the function checks
-# take every core; the bench's log is shown once both are done
+# the 1.2 GHz grade from this checkout: release 1.0's base layout first, whose outline and pins the
+# grade keeps, then the grade to GDS and views, the proof of its routed netlist, its sign-off run on
+# every core, and its own checks with their bad cases
+FAST_SIGNOFF_DIR ?= build/signoff_fast
+FAST_SIGNOFF_JOBS ?= 15
+FAST_OWN_DIR := build/own_checks_fast
+
+fast-signoff:
+	$(MAKE) synth
+	$(MAKE) finish
+	$(MAKE) fast
+	$(MAKE) $(FAST_SETTINGS) equiv EQUIV_NETLIST=$(FAST_LAYOUT_DIR)/final.v EQUIV_NAME=fast_final
+	mkdir -p $(FAST_SIGNOFF_DIR)
+	status=0; signoff run $(FAST_CONFIG) -j $(FAST_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF_DIR) \
+	  > $(FAST_SIGNOFF_DIR).log 2>&1 || status=$$?; echo $$status > $(FAST_SIGNOFF_DIR).rc
+	cat $(FAST_SIGNOFF_DIR).log
+	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks
+	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks-bad
+	$(MAKE) $(FAST_SETTINGS) equiv-bad EQUIV_NETLIST=$(FAST_LAYOUT_DIR)/final.v EQUIV_NAME=fast_final
+	test "$$(cat $(FAST_SIGNOFF_DIR).rc)" = 0
+
+# the function checks run beside the models' bench, synthesis, placement and the proof of both
+# grades; the mutants are the longest branch, so the layout branches run at lower priority and
+# take the cores that the simulations leave. The machine's load and steal time are printed at
+# both ends, since a slow run is otherwise hard to explain
 CI_BENCH_LOG := build/ci_bench.log
+CI_FAST_LOG := build/ci_fast.log
 CI_BENCH_JOBS ?= 15
+ci_machine = echo "ci: $(1): $$(nproc) cores, load $$(cut -d' ' -f1-3 /proc/loadavg), $$(head -1 /proc/stat)"
 
 ci:
 	mkdir -p build
+	$(call ci_machine,start)
+	$(MAKE) eco-source
 	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
-	  layout=0; $(MAKE) ci-layout || layout=$$?; \
+	  nice -n 10 $(MAKE) fast-early > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	  layout=0; nice -n 10 $(MAKE) ci-layout || layout=$$?; \
+	  grade=0; wait $$fast || grade=$$?; \
 	  function=0; wait $$bench || function=$$?; \
-	  cat $(CI_BENCH_LOG); \
-	  echo "ci: function checks exit $$function, layout checks exit $$layout"; \
-	  test $$function -eq 0 -a $$layout -eq 0
+	  cat $(CI_FAST_LOG) $(CI_BENCH_LOG); \
+	  $(call ci_machine,end); \
+	  echo "ci: function checks exit $$function, layout checks exit $$layout, 1.2 GHz grade exit $$grade"; \
+	  test $$function -eq 0 -a $$layout -eq 0 -a $$grade -eq 0
 
 ci-layout:
 	$(MAKE) eco-bench
