@@ -30,9 +30,10 @@ From the stage's log::
 
 The sign-off command's frozen check counts cells, not fill: 128 added, 13
 removed, 0 resized and 0 moved, with 331 nets rerouted. The goal of at most
-400 added or moved cells holds with 128. Clock tree, pins, pin order and
-outline are unchanged but for the 11 new sinks, which the configuration lists
-as exceptions.
+400 added or moved cells holds with 128. The plan had estimated 165 logic
+cells and at most 150 filler cells, 315 in all. Clock tree, pins, pin order
+and outline are unchanged but for the 11 new sinks, which the configuration
+lists as exceptions.
 
 Proofs
 ------
@@ -45,6 +46,16 @@ the same with the enable out of both tests    difference 91 s
 ECO netlist against the patched RTL           proved     29 s
 the same with one carry select changed        difference 115 s
 ============================================= ========== ========
+
+The proof with BLACK_EN clear was first run while the revision was planned.
+A single job with the pass flags left free ended without an answer after 7
+minutes, and after 17 minutes with the pixel reset named as well, so the
+proof was split into the jobs bit_clear and pass_flag. Split, it proved in
+53 s on 4 threads (three syntheses of 6 to 7 s, jobs of 16 s each), and its
+bad case found a difference in both jobs at the residue buffer's write data
+(jobs of 31 s and 35 s), with the edit changing 2 lines. The patched RTL then
+synthesized to 39,826 cells and 10,738 registers, against 39,341 and 10,727
+for the frozen RTL, with the names of all 11 new registers kept.
 
 Partial sign-off
 ----------------
@@ -68,9 +79,9 @@ shift   SS       +722.3     +21.5    +723.8        +23.3
 The base columns are the second full pass's, on the earlier grid. The flow's
 own report after the stage puts the worst path through the loop at +40.1 ps
 at SS (``loop_pass[1]`` through the mask, both additions and the carry
-select to ``carry1_stage5[1]``), against +95.9 ps in the base, and the
-block's worst at +35.2 ps in the luma products, which the new black tests
-load. The own clock check gave 304.2 ps of insertion and 30.9 ps of skew,
+select to ``carry1_stage5[1]``), against +95.9 ps in the base and about
++52 ps in the plan's estimate, and the block's worst at +35.2 ps in the luma
+products, which the new black tests load. The own clock check gave 304.2 ps of insertion and 30.9 ps of skew,
 and the scan shift passed all 16 chains (10,732 flops), both run by hand on
 the stage's layout before its new nets were renamed (same cells and wires).
 
