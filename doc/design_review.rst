@@ -8,12 +8,14 @@ hazards of the design. Rows R1 to R11 come from the review of the first
 architecture. Rows R12 to R17 come from the reviews of the changed
 architecture, and each of their fixes is now part of the Quire-IRC
 specification. Rows R18 to R24 come from the review of the ECO revision's
-plan, and their fixes are part of ECO revision: black-level enable.
+plan, and their fixes are part of ECO revision: black-level enable. Rows R25
+to R39 come from the review of the 1.2 GHz grade's plan, before its sign-off
+runs.
 
 Status "fixed" means that the specification, or for rows R18 to R24 the ECO
-plan, carries the fix. Whether a covering test passes is recorded with the
-runs, not here. A cover marked "open" is a test or script that does not exist
-yet.
+revision's document, or for rows R25 to R39 the 1.2 GHz grade's document,
+carries the fix. Whether a covering test passes is recorded with the runs,
+not here. Every cover named below exists.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +228,7 @@ yet.
        paths. With the bit clear the flags load 1 at every pix_clk edge,
        which the proof with the bit clear shows.
      - ``make eco-proof`` (jobs bit_clear and pass_flag). Setup of the ECO
-       layout at SS (open).
+       layout at SS.
      - fixed
    * - R19
      - The pixel 1 flag stored clear1 in true polarity, while the scan flop has
@@ -241,7 +243,7 @@ yet.
        AOI21 after sum1[8]. Estimated +52 ps to the flag and +60 ps to
        ``loop_residue``.
      - Register record of the resynthesis (``loop_pass`` kept, inverted
-       output). Setup of the ECO layout at SS (open).
+       output). Setup of the ECO layout at SS.
      - fixed
    * - R20
      - The budget of at most 120 filler cells does not hold. About 31
@@ -255,7 +257,7 @@ yet.
        remainder of at most 21 sites and at most three fillers. The budget is
        150 fillers, 315 cells added in all.
      - Cells added and moved in the ECO's sign-off (frozen check and its
-       goal) (open).
+       goal).
      - fixed
    * - R21
      - The count check compared names and locations only, so it could not see
@@ -266,7 +268,7 @@ yet.
        check compares the ECO layout with the base database and gives cells
        added, removed, resized and moved, and the ECO configuration bounds
        added plus moved by a goal. Resized cells are recorded beside them.
-     - Frozen check and goal of the ECO's sign-off (open).
+     - Frozen check and goal of the ECO's sign-off.
      - fixed
    * - R22
      - No listed check covered the resets of the new bits. A patch that
@@ -295,8 +297,7 @@ yet.
        whose equivalence check compares it with the resynthesized patched
        RTL and whose RTL check with the patched RTL. The project's own proof
        compares it with the patched RTL.
-     - ``make eco-proof``. Netlist proof and sign-off of the ECO layout
-       (open).
+     - ``make eco-proof``. Netlist proof and sign-off of the ECO layout.
      - fixed
    * - R24
      - One pixel could follow both enable values at a frame start. With a copy
@@ -313,8 +314,154 @@ yet.
        mid-frame).
      - fixed
 
+   * - R25
+     - A pixel output has 833 - 500 - 30 = 303 ps. If the budget counted
+       from the clock pin, an east-edge output register with about 300 ps
+       of insertion and 45 ps of clock to output would arrive at 345 ps and
+       miss before any wire.
+     - high
+     - The plan states that the constraints give port delays against the
+       mean clock arrival (the sign-off command's at_mean_arrival), so
+       insertion cancels and only the difference from the mean counts.
+     - Sign-off slack and clocks checks of the grade (port budgets,
+       reference pins).
+     - fixed
+   * - R26
+     - IR drop at 1.2 GHz was not addressed. The SRAM powers rise from 25.8
+       to 31.0 mW in all, and cell power with the clock, against a limit of
+       18.9 mV (3% of 0.63 V).
+     - high
+     - The plan quotes release 1.0's 35.5 mW and 1.43% worst rail, expects
+       about 42 mW and under 2% on the same grid and bump array, and leaves
+       the figure to the sign-off IR check.
+     - Sign-off power and ir checks of the grade.
+     - fixed
+   * - R27
+     - The plan did not show that release 1.0 still builds the same after
+       the new settings, nor their defaults.
+     - high
+     - Each new setting is empty or keeps release 1.0's value by default,
+       and both release 1.0 layouts are rebuilt from a clean checkout and
+       their final DEFs compared by MD5 with release 1.0's.
+     - Rebuild of release 1.0 after the flow changes (run record of the
+       grade).
+     - fixed
+   * - R28
+     - Every margin quoted was the layout tool's own. A gap of 20 ps to the
+       sign-off timing would take the setup margin.
+     - high
+     - The plan quotes the sign-off and layout figures side by side
+       (release 1.0: 43.5 against 37.6 ps; fast-m2: 32.9 against 23.3 ps),
+       and the sign-off figures decide.
+     - Sign-off slack check of the grade.
+     - fixed
+   * - R29
+     - Fixing rows and sites fixes the core, not the pins, and the proof of
+       the drop-in was not named.
+     - high
+     - The sign-off configuration freezes outline, pins and pin order
+       against release 1.0's base layout, built beside the grade. fast-m3
+       then failed on 186 pins, so the grade takes release 1.0's pins from
+       a list.
+     - Sign-off frozen check of the grade (failed in fast-m3, before the
+       listed pins).
+     - fixed
+   * - R30
+     - The measurement table left out the diffusion filter, the history
+       curve, the SRAM paths, the ports and the crossings, and gave no
+       reason for the -119.6 ps placement.
+     - medium
+     - The plan lists the placed paths of the final settings by unit, says
+       that units not listed have no path within 50 ps, and explains the
+       -119.6 ps run, which took release 1.0's netlist by a make error.
+     - Placement report of fast-1, sign-off slack check.
+     - fixed
+   * - R31
+     - Where the RVT cells come from was asserted without a log line or a
+       control, and a drive-based choice of Vt would also put RVT on
+       critical paths.
+     - medium
+     - The plan cites the placement log's kept repair, a placement with
+       timing-driven mode off that kept the floorplan's RVT count, and the
+       Vt of the cells on the paths within 30 ps in fast-1 (12% RVT against
+       62% overall).
+     - Control placement and path count of fast-1 (run record).
+     - fixed
+   * - R32
+     - Hold in the shift mode, where a chain hop from pclk to pix_clk could
+       see about 300 ps of skew, was not covered.
+     - medium
+     - The plan states that hold is repaired in both modes with their own
+       constraints and that each chain has one clock.
+     - Floorplan check (scan clocks), sign-off slack in shift at FF, the
+       own scan shift check.
+     - fixed
+   * - R33
+     - The crossing bound was not derived, and clock groups would cut it.
+     - medium
+     - The plan derives the bound from the held configuration and the two
+       synchronizer stages, and states that each crossing has its own
+       maximum delay with no clock groups or other false paths.
+     - Sign-off crossings, constrained and exceptions checks; the transfer
+       tests at 0.833 ns.
+     - fixed
+   * - R34
+     - The SRAM slack was argued from release 1.0's netlist and not marked
+       as an estimate, and their minimum period and pulse width were not
+       checked.
+     - low
+     - The plan marks the SRAM figures as estimates on a typical view and
+       names the sign-off pulse-width check.
+     - Sign-off slack check (pulse width, SRAM paths).
+     - fixed
+   * - R35
+     - SLVT shares were quoted on different counts.
+     - low
+     - The plan defines standard cells as all placed instances but taps,
+       fillers, decaps and SRAMs, the count of the project's SLVT check,
+       and quotes every share on it.
+     - Own SLVT check of the grade and its bad case.
+     - fixed
+   * - R36
+     - The budget table called 167 ps a sixth of the logic budget and
+       counted the derate on one branch only.
+     - low
+     - The table counts 5% late and 5% early on branches of about 100 ps
+       (10 ps) and gives 693 ps, of which 167 ps is about a fifth.
+     - The plan's table.
+     - fixed
+   * - R37
+     - The clock tree was not planned for the grade, nor its sinks.
+     - low
+     - The plan states the tree's settings, that every sink counts with the
+       clock gates, and that the own clock script measures insertion, skew
+       and slew on the routed grade.
+     - Own clock check of the grade and its bad cases.
+     - fixed
+   * - R38
+     - Reset recovery, removal and the reset length at 833 ps were absent.
+     - low
+     - The plan states that recovery and removal are timed at the six
+       synchronizer flops and that the longest reset path becomes 42.5 ns
+       against the unchanged 320 ns minimum.
+     - Sign-off slack check; the bench's reset tests at 0.833 ns; the own
+       reset check.
+     - fixed
+   * - R39
+     - Views, integration notes, the base netlist proof, the starting
+       utilization and CI were missing from the plan.
+     - low
+     - The plan lists each, with the utilization of 53.04% that the outline
+       gives the grade's netlist in the floorplan check.
+     - make fast-signoff from a clean checkout; CI.
+     - fixed
+
 The review also recorded three points that are not faults. The clock
 insertion estimate is 305 to 340 ps at SS with LVT clock cells and would miss
 350 ps with RVT ones. The diffusion loop is about 200 ps a pixel at LVT and
 SS, and the ECO adds about 120 ps. Static IR drop could not be estimated,
 because the technology LEF gives no resistance for M8 and M9.
+
+As built, the ECO stage makes the mask of R19 one OR2 of the two inverted
+outputs, and it places the cells of R20 at the east end of fill runs. The
+frozen check of release 1.0 counted 128 added cells, without fill.
