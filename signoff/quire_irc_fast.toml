@@ -117,10 +117,10 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 # the revision's own hazard: black taken from the scaled value, which equals the code's test only at unity gain
 [[fault]]
 patch = "tests/cases/eco_black_from_value.patch"
-fails = "bench:run/test=black_level"
+fails = "bench:run/test=black_level,period_ns=0.833"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 
 # each SRAM's power for IR, active at 1.2 GHz, comes from the grade's limits
 # feed points of the assumed bump array (specification, section Power grid): 16 um pads on a
