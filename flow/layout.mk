@@ -121,7 +121,8 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/6_place.def scripts/layout_picture.tcl
 check-floorplan: $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/scan_chains.txt
 	$(CHECK_FLOORPLAN) --placed $(LAYOUT_DIR)/6_place.def
 
-# the same check on a copy with one north-row macro turned upright must fail on that macro
+# the same check on a copy with one north-row macro turned upright must fail on that macro, and
+# where the outline is given, the check against one row more must fail on the outline
 check-floorplan-bad: $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/scan_chains.txt
 	mkdir -p $(LAYOUT_DIR)/cases
 	sed -E -f tests/cases/rotated_macro.sed $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/cases/rotated_macro.def
@@ -129,6 +130,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/3_scan.def $(LAYOUT
 	$(CHECK_FLOORPLAN) --placed $(LAYOUT_DIR)/cases/rotated_macro.def > $(LAYOUT_DIR)/cases/rotated_macro.txt \
 	  && status=0 || status=$$?; test $$status -eq 1
 	grep -x 'FAIL orientation u_gain_ram0: N, the north row takes FS or S' $(LAYOUT_DIR)/cases/rotated_macro.txt
+	$(if $(CORE_ROWS),$(CHECK_FLOORPLAN) --outline $$(($(CORE_ROWS) + 1)) $(CORE_SITES) --placed $(LAYOUT_DIR)/6_place.def \
+	  > $(LAYOUT_DIR)/cases/outline.txt && status=0 || status=$$?; test $$status -eq 1; \
+	  grep -E '^FAIL outline: $(CORE_ROWS) rows of $(CORE_SITES) sites' $(LAYOUT_DIR)/cases/outline.txt)
 
 # clock tree, routing and the final database
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sum
