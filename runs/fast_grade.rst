@@ -1,0 +1,124 @@
+1.2 GHz grade, first implementation
+===================================
+
+The grade is the ECO revision's RTL synthesized and laid out at 833 ps in
+release 1.0's outline. Four layouts were made on the way to the one on
+record, each from synthesis to extraction in about two minutes on 4 threads,
+and each was judged by the layout tool's report and then by parts of the
+sign-off command.
+
+======== ======= ==================================================== ========= ========= ========= ========================
+Run      Commit  Netlist and settings                                 Placed    Setup SS  Hold FF   Sign-off, in part
+======== ======= ==================================================== ========= ========= ========= ========================
+fast-m1  (tree)  grade netlist, release 1.0's flow in the outline     -18.7     +19.2     +8.9      not run
+fast-m2  (tree)  release 1.0's base netlist (make error), grade flow  -119.6    +23.3     +8.2      +32.9 / +8.3, sdc fail
+fast-m3  (tree)  grade netlist, grade settings, pins by interface     -25.7     +13.0     +9.4      frozen and electrical fail
+fast-1   3e86f0c grade netlist, listed pins, port buffer step         +4.3      +23.3     +8.6      +29.0 / +7.9, all pass
+======== ======= ==================================================== ========= ========= ========= ========================
+
+Slacks are in ps, placed with ideal clocks, the others after extraction by
+the layout tool. The sign-off column gives setup at SS and hold at FF from
+``signoff run --only`` with the timing, frozen and electrical checks. The
+working-tree runs came before the commits that hold their settings.
+
+Measurement
+-----------
+
+Synthesis at 833 ps gave 40,218 cells, 10,738 of them flops, 6.2% SLVT, and
+missed by 1 ps by its own layout estimate. fast-m1 placed it with release
+1.0's flow in release 1.0's rows and sites and routed it without a change of
+setting. The worst placed path was in the directional scans::
+
+    u_map_seq  -18.7  17  5.52  u_map_seq.u_scan.decayed_low[4]$_DFF_P_/CLK -> u_map_seq.u_scan.decayed[15]$_DFF_P_/D
+
+The repair after the tree closed it, and the layout tool read +19.2 ps at SS
+and +8.9 ps at FF after extraction, with no routing violation.
+
+fast-m2 was meant to be the grade's netlist with the grade's settings, but
+the outer make exported ``NETLIST`` for release 1.0's base netlist, and the
+inner make, whose setting is conditional, kept it. The layout closed all the
+same (+23.3 ps), and the sign-off timing read +32.9 ps at SS and +8.3 ps at
+FF. The sign-off sdc check failed one item::
+
+    fail limits/shift: set_max_delay: 1 (at most 0.833)
+
+The shift constraints bound the crossings at 1.0 ns, and the grade's limits
+bound them by one pixel period in every mode, so the grade got shift
+constraints of its own with the bound at 833 ps. ``make fast`` now passes
+``NETLIST`` as well.
+
+fast-m3 had the right netlist and settings and placed at -25.7 ps, closing at
++13.0 ps. Its sign-off failed two checks::
+
+    fail pins: 186 changes: apb_penable (was M5 132.384 150.036 132.408 150.12, is M5 132.672 ...
+    fail pin_order: 147 changes: apb_penable (was top edge after apb_prdata[14], is top edge after apb_prdata[3]) ...
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: pix_rst_n
+
+The pins are placed by interface and then by connectivity, so a different
+netlist moves them inside their windows. The grade now takes release 1.0's
+signal pins from ``flow/pins_release_1_0.tcl``, which ``make pin-list``
+writes from release 1.0's floorplan. On ``pix_rst_n`` the repair before
+detailed routing had split the port's loads, leaving the two APB-side reset
+synchronizer flops on the port beside a repair buffer. A step after that
+repair now puts every load of an input port that is not a buffer or an
+inverter behind a port buffer (``route: 2 loads of pix_rst_n behind a port
+buffer``).
+
+fast-1 placed at +4.3 ps, closed at +23.3 ps by the layout tool, and passed
+the lock, frozen, parasitics, electrical, corners, slack, constrained,
+exceptions, clocks and sdc checks: setup +29.0 ps at SS, hold +7.9 ps at FF,
+56,124 timed endpoints, pins, pin order and outline unchanged against release
+1.0's base layout. Its tree has 285.3 to 306.6 ps of insertion and 21.3 ps of
+skew at SS by the tree builder's report, and 5.4% of its 47,195 standard cells
+are SLVT.
+
+Threshold voltages
+------------------
+
+A placement of fast-1's floorplan with the timing-driven mode off kept the
+floorplan's 4,638 RVT instances (taps and clock gates) through global
+placement, where the timing-driven one ends with about 29,600. The 52
+endpoints of fast-1 within 30 ps of failing have 232 RVT cell pins of 2,016 on
+their worst paths (12%), against 62% RVT in the layout, by a query of the
+routed database with its SPEF (``find_timing_paths`` with a slack bound of
+30 ps, one path per endpoint). The query script was run by hand and is not
+part of the flow.
+
+Release 1.0 after the flow changes
+----------------------------------
+
+``make synth finish eco`` in a clean clone at 9b99925, after the new settings,
+the listed-pin option and the port buffer step had landed, rebuilt release
+1.0's two layouts in 201 s. Their final DEFs and netlists equal release 1.0's
+byte for byte:
+
+=================================== ================================
+File                                MD5, rebuilt and release 1.0
+=================================== ================================
+``build/layout/final.def``          d4c13e6011f7f9a4c698c7f2db83c962
+``build/layout_eco/final.def``      c534ef1228ff209dd840052a761603d0
+``build/layout/final.v``            c23518e9273f8c8f22c13e86552af0cd
+``build/layout_eco/final.v``        c5d50b058ecfd724642903b6ce389d34
+=================================== ================================
+
+Testbench at 0.833 ns
+---------------------
+
+Ten of the twelve bench runs pass at ``+period_ns=0.833``. Two stop on the
+testbench's own sequencing, which assumes a 1.0 ns period, and the testbench
+cannot change for the grade::
+
+    fail run/test=reset_handshake,period_ns=0.833: %Error: .../verilated_timing.cpp:76: ... Missed a time slot?
+    fail run/test=black_frames,period_ns=0.833: BENCH FAIL, after: ERROR at 10768.5 ns: testbench sequence:
+         presetn asserted during a configuration transfer planned as clean
+
+In reset_handshake one APB reset is placed (200 + phase) pixel periods less
+200 ns after a mark, a negative delay at 0.833 ns, and the simulator stops
+before any output is compared. In black_frames the planned clean transfers
+are guarded by windows fixed in ns (600 ns after a pixel reset, the copy
+guard), which the frames reach sooner at the shorter period. The run ends with
+77 sequence errors and 0 output mismatches in 22,978 output pairs. Both runs,
+and the same runs on the netlists in the gate-level check, stand in the
+testbench's pending list. The bench also measures the pixel clock it applied
+as 0.834 ns, because the half period of 0.4165 ns rounds to the simulator's
+1 ps step.
