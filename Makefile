@@ -25,6 +25,7 @@ FORCE:
 
 include tools/tools.mk
 -include tools/eco_proof.mk
+-include tools/fast_bench.mk
 
 # the sign-off command's own parallel jobs (simulations, mutants); the layout keeps THREADS,
 # so that its results repeat
@@ -109,7 +110,8 @@ signoff:
 
 # the 1.2 GHz grade from this checkout: release 1.0's base layout first, whose outline and pins the
 # grade keeps, then the grade to GDS and views, the proof of its routed netlist, its sign-off run on
-# every core, and its own checks with their bad cases
+# every core, and its own checks with their bad cases; the scaled testbench stands in for the two
+# runs that the testbench cannot make at 0.833 ns
 FAST_SIGNOFF_DIR ?= build/signoff_fast
 FAST_SIGNOFF_JOBS ?= 15
 FAST_OWN_DIR := build/own_checks_fast
@@ -126,6 +128,7 @@ fast-signoff:
 	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks
 	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks-bad
 	$(MAKE) $(FAST_SETTINGS) equiv-bad EQUIV_NETLIST=$(FAST_LAYOUT_DIR)/final.v EQUIV_NAME=fast_final
+	$(MAKE) fast-bench-scaled fast-bench-scaled-bad
 	test "$$(cat $(FAST_SIGNOFF_DIR).rc)" = 0
 
 # the function checks run beside the models' bench, synthesis, placement and the proof of both
@@ -142,7 +145,7 @@ ci:
 	$(call ci_machine,start)
 	$(MAKE) eco-source
 	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
-	  nice -n 10 $(MAKE) fast-early > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	  nice -n 10 $(MAKE) fast-early fast-bench-scaled fast-bench-scaled-bad > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
 	  layout=0; nice -n 10 $(MAKE) ci-layout || layout=$$?; \
 	  grade=0; wait $$fast || grade=$$?; \
 	  function=0; wait $$bench || function=$$?; \
