@@ -290,6 +290,17 @@ chain, and no unknown control output after reset. Each own check and the
 netlist proof are run once on a bad input as well. ``make signoff`` for
 release 1.0 now proves the routed base netlist too.
 
+The testbench cannot change for the grade, and two of its runs stop at
+0.833 ns on its own sequencing, which assumes a 1.0 ns period:
+test=reset_handshake on a negative delay, and test=black_frames on windows
+fixed in ns. They stand in the testbench's pending list with the gate-level
+runs of the same tests, and with the coverage and mutant checks, which need
+every run to pass first. The grade therefore cannot be signed off with this
+testbench. A copy of the testbench in which those windows count in pixel
+periods (``make fast-bench-scaled``) runs both tests at 0.833 ns and 1.0 ns on
+the simulator, and its bad case, a pixel reset that no longer clears the
+control shadows, must fail.
+
 The grade's views are written as release 1.0's are, into ``build/views_fast``:
 GDS, LEF, the netlist, SPEF, the constraints, and Liberty at the slow, typical
 and fast corners, each corner in a session of its own. The Quire-IRC

@@ -204,3 +204,28 @@ chain order of the hand-off changes with the revision. Both revisions are
 built from one checkout, the ECO revision in ``build/layout_eco`` beside
 the base's ``build/layout``.
 
+
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade carries the ECO revision's function at a pix_clk period of
+833 ps, 2.4 Gpixel/s at two pixels per cycle. It is implemented anew from
+synthesis in the outline of release 1.0, with the same pins on the same edges
+in the same order, the same grid and supply pins, so it takes the same place
+on the chip. It is built by ``make fast`` into ``build/layout_fast`` and its
+views by the same make into ``build/views_fast``, beside release 1.0's. Its
+netlist, SPEF, chain order and Liberty views are its own, and a chip that
+takes the grade must take all of them together.
+
+pclk stays at 100 MHz and scan shift at 100 MHz on both clocks. The port
+budgets of the section Port timing hold unchanged in ns, still counted from the
+mean clock arrival, so the chip keeps 0.4 ns for a pixel input and 0.5 ns for
+a pixel output, and the block's own share of the period shrinks to 403 ps and
+303 ps. The minimum reset length of 32 pclk cycles is unchanged.
+
+The SRAM figures for static IR analysis scale with the clock to 0.72 mW per
+fakeram7_64x28, 2.4 mW per fakeram_256x64 and 3.6 mW per fakeram_256x128,
+31.0 mW for the 13 macros, and are estimates as at 1 GHz. The grade assumes
+the same bump array as release 1.0. Its power and drop on the workload are
+given in the grade's run records and the README.

@@ -122,3 +122,47 @@ and the same runs on the netlists in the gate-level check, stand in the
 testbench's pending list. The bench also measures the pixel clock it applied
 as 0.834 ns, because the half period of 0.4165 ns rounds to the simulator's
 1 ps step.
+
+A copy of the testbench stands in for the two runs (``make
+fast-bench-scaled``). ``tests/fast_bench_scaled.patch`` counts the guard after
+a pixel release, the copy guard and the APB reset 200 cycles before a frame
+start in pixel periods, and the idle after an APB reset in ns, so that it
+covers the 500 ns guard after the APB release at any period. Checks, model
+comparisons and APB timing are unchanged. On the simulator both runs pass at
+0.833 ns and at 1.0 ns, where their logs equal those of the testbench itself:
+
+================================== ======= ============
+Run of the scaled copy             Wall    Result
+================================== ======= ============
+reset_handshake at 0.833 ns        10.7 s  BENCH PASS
+black_frames at 0.833 ns           1.4 s   BENCH PASS
+reset_handshake at 1.0 ns          9.5 s   BENCH PASS
+black_frames at 1.0 ns             1.4 s   BENCH PASS
+================================== ======= ============
+
+Its bad case takes the pixel reset out of the enable of the control shadows'
+clock gate (``tests/cases/shadow_gate_no_reset.sed``), so that BLACK_EN
+survives a pixel reset. black_frames at 0.833 ns then ends in BENCH FAIL with
+5,172 mismatches, the first in the partial frame after the reset::
+
+    MISMATCH at 9354.1 ns: cycle 11216 (frame 0, frame cycle 99, input line 0): vout_pix1 expected 00000001 got 00000000
+
+While the copy was written, a second fault was tried: the APB side no longer
+releases the bus on a pixel reset. Neither run catches it, at 0.833 ns or at
+1.0 ns, because the step that stops the pixel clock in reset while a transfer
+holds the bus stops it only after the request has dropped. This is a weakness
+of the testbench, listed in the README.
+
+The first whole sign-off run of the grade (``make fast-signoff`` in a clean
+clone at 3700cea) was stopped after 25 minutes, when the coverage and mutant
+checks reported errors::
+
+    error run: run test=reset_handshake,period_ns=0.833 of quire_irc_tb does not pass: ... Missed a time slot?
+    error run: with no mutant on, run test=reset_handshake,period_ns=0.833 of quire_irc_tb does not pass on the RTL ...
+
+Both checks need every bench run to pass on the RTL first, so the miss of
+reset_handshake takes them with it. They joined the pending list, and the RTL
+is the ECO revision's, whose coverage and mutant scores at 1.0 ns are on
+record. Until it was stopped, that run had passed lock, placement, grid,
+size, structure, design, parasitics, electrical, slack, corners, frozen,
+crossings, macros, equiv, lvs, clocks, exceptions, constrained, sdc and rtl.
