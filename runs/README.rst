@@ -26,6 +26,12 @@ third    fb77fc6      65         GDS, sign-off    +43.5     0         +8.0      
 eco-1    6e8dc54      65         ECO, partial     +39.2     0         +8.3      n/a        0     7,407         eco_stage.rst
 eco-2    30c03f0      65         ECO, sign-off    +39.2     0         +8.3      n/a        0     7,407         eco_full_pass.rst
 rel-1.0  4861065      65         release, both    +43.5     0         +8.0      n/a        0     7,392         release_1_0.rst
+fast-m1  working tree 65, 833 ps routing          +19.2     0         +8.9      n/a        0     n/a           fast_grade.rst
+fast-m2  working tree 65, 833 ps partial sign-off +32.9     0         +8.3      n/a        0     n/a           fast_grade.rst
+fast-m3  working tree 65, 833 ps partial sign-off +23.4     0         +8.6      n/a        0     n/a           fast_grade.rst
+fast-1   3e86f0c      65, 833 ps partial sign-off +29.0     0         +7.9      n/a        0     7,460         fast_grade.rst
+fastrec  3700cea      65, 833 ps sign-off stopped n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
+fastrec2 d1d1a67      65, 833 ps GDS, sign-off    +29.0     0         +7.9      n/a        0     7,460         fast_grade.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -43,12 +49,20 @@ clone, both revisions signed off side by side with the release bars and
 compared with ``signoff.csv``. Its row gives the base revision's figures; the
 ECO revision's are +39.2 ps, +8.3 ps and 7,407 um2, as in eco-2.
 
+The rows from fast-m1 on are the 1.2 GHz grade at 833 ps. The slack of
+fast-m1 is the layout tool's after extraction, and that of the partial
+sign-off rows and of fastrec2 is the sign-off command's. fastrec2 is ``make
+fast-signoff`` in a clean clone, SIGNOFF OPEN with the testbench's two runs at
+0.833 ns and the checks that need them on the pending list, and it wrote the
+grade's rows of ``signoff.csv``.
+
 ``gatesim_speed.rst`` records why the routed netlist simulates about ten
 times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
 
 ``signoff.csv`` holds the figures of the runs on record: the third full pass
-for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS. The
+for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS, and
+fastrec2 for the 1.2 GHz grade. The
 sign-off command writes a configuration's rows with ``--record``, as ``make
 signoff`` runs it, and the file is committed as written. A release compares
 its figures with these rows and cannot write them.

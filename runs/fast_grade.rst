@@ -12,7 +12,7 @@ Run      Commit  Netlist and settings                                 Placed    
 ======== ======= ==================================================== ========= ========= ========= ========================
 fast-m1  (tree)  grade netlist, release 1.0's flow in the outline     -18.7     +19.2     +8.9      not run
 fast-m2  (tree)  release 1.0's base netlist (make error), grade flow  -119.6    +23.3     +8.2      +32.9 / +8.3, sdc fail
-fast-m3  (tree)  grade netlist, grade settings, pins by interface     -25.7     +13.0     +9.4      frozen and electrical fail
+fast-m3  (tree)  grade netlist, grade settings, pins by interface     -25.7     +13.0     +9.4      +23.4 / +8.6, two fail
 fast-1   3e86f0c grade netlist, listed pins, port buffer step         +4.3      +23.3     +8.6      +29.0 / +7.9, all pass
 ======== ======= ==================================================== ========= ========= ========= ========================
 
@@ -166,3 +166,62 @@ is the ECO revision's, whose coverage and mutant scores at 1.0 ns are on
 record. Until it was stopped, that run had passed lock, placement, grid,
 size, structure, design, parasitics, electrical, slack, corners, frozen,
 crossings, macros, equiv, lvs, clocks, exceptions, constrained, sdc and rtl.
+
+Whole sign-off run
+------------------
+
+fastrec2 is ``make fast-signoff`` in a clean clone at d1d1a67 with an empty
+HOME and build folder, on 15 cores, after the pending list had gained the
+coverage and mutant rows. It built release 1.0's base layout (its final DEF
+again d4c13e6011f7f9a4c698c7f2db83c962) and the grade, whose final DEF
+(9a55d1cbfd6ec04af28ccb22c91bd6ab) equals fast-1's, proved the grade's routed
+netlist equal to the ECO revision's RTL, ran the sign-off command with
+``--record``, and then the own checks, their bad cases, the proof's bad case
+and the scaled testbench. It ended with status 0 after 9,386 s, of which the
+gate-level check took 8,806 s, led by the history run on the routed netlist::
+
+    SIGNOFF OPEN quire_irc-fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: antenna, rebuilt, levels, record
+
+Everything open is the testbench's two runs at 0.833 ns and the checks that
+need them: bench 14 of 16 items, gatesim 20 of 24, coverage 1 of 2 and
+mutants 0 of 1. The sign-off command wrote the grade's 16 figures into
+``signoff.csv``.
+
+========================================= ==================================
+Figure                                    fastrec2
+========================================= ==================================
+setup slack, func SS / TT / FF            +29.0 / +159.4 / +206.6 ps
+worst setup path at SS                    ``u_dither.loop_pass[1]`` to itself
+hold slack, func FF / TT / SS             +7.9 / +15.5 / +26.4 ps
+setup slack, shift SS                     +519.8 ps
+pixel output setup at SS                  +118.0 ps (``vout_pix1[6]``)
+power, workload at TT                     42.31 mW (macros 34.11 mW)
+static IR drop                            VDD 1.66%, VSS 1.05% (limit 3%)
+cells                                     40,205 synthesized, 47,195 placed
+die, core                                 33,658.1 um2, 32,059.7 um2
+wire length                               338,727 um, M2 to M7
+DRC, LVS                                  0 violations, 41,153 stock markers;
+                                          LVS clean
+frozen against release 1.0                pins, pin order and outline unchanged
+throughput, frame rate, latency           2.401, 2.3644 Gpixel/s, 6 cycles
+========================================= ==================================
+
+The own checks on the grade's layout passed, and each bad case failed as it
+must:
+
+======================================= ============================================
+Own check                               fastrec2
+======================================= ============================================
+pix_clk insertion at SS                 291.3 ps with 5% OCV (limit 350 ps)
+pix_clk skew at SS / TT / FF            24.8 / 15.6 / 12.8 ps (limit 80 ps)
+SLVT share                              5.40% of 47,195 standard cells (limit 28%)
+scan shift                              16 chains, 1,600 bits each, 0 wrong
+reset X check                           RTL, synthesis and layout netlists clean
+routed netlist against the RTL          equivalent; the bad case not equivalent
+scaled testbench                        4 of 4 runs pass; the bad case fails
+======================================= ============================================
+
+A clean-clone CI run (ci11, ``bash .ci/run`` at 437de07) ran beside fastrec2
+at the lowest priority and passed, with the grade's lane, in 3,057 s; its time
+says nothing of CI alone.

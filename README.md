@@ -8,7 +8,8 @@ the history to a 14-bit gain. Every pixel is scaled by a bilinear blend of the
 four nearest zone gains and dithered from 12 to 10 bits per color by
 Floyd-Steinberg error diffusion, two pixels per cycle at 1.0 GHz. It is one
 flat hardened block, `quire_irc`, in ASAP7 with 13 SRAMs and an APB4 register
-file on its own 100 MHz clock.
+file on its own 100 MHz clock. A 1.2 GHz grade of its ECO revision, in the
+same outline, is implemented and not yet signed off (see Status).
 
 ![Routed base layout](doc/layout.png)
 
@@ -24,9 +25,9 @@ both revisions from the sources and signed them off side by side with the
 sign-off command's release bars: **SIGNOFF PASS quire_irc-base** (30 checks)
 and **SIGNOFF PASS quire_irc-eco** (31 checks), the record check matching
 every figure of `runs/signoff.csv`, and every own check, proof and bad case
-passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). Every figure of the
-table below comes from that run. Nothing is pending: no check is waived or
-left unmet.
+passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). The base and ECO
+columns of the table below come from that run. Nothing of release 1.0 is
+pending: no check is waived or left unmet.
 
 RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`), and the
 base revision's routed layout is the frozen start of the ECO revision, which
@@ -35,28 +36,48 @@ base (`flow/eco.tcl`), with its RTL, model, testbench and specification
 changes as patches in `eco/`. The block is one level, so flat timing across
 a hierarchy does not apply to it.
 
-| target (specification) | limit | base | ECO | source |
-|---|---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | sign-off `slack`, shift |
-| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | sign-off `sdc` |
-| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | own clock check |
-| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | own clock check |
-| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | own SLVT check |
-| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | bench, workload run |
-| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | bench, workload run |
-| pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | sign-off `ir`, `power` |
-| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | floorplan check, sign-off `placement`, `frozen` |
-| routing layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing` |
-| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | sign-off `size`, `placement` |
-| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | sign-off `frozen`, `goals` |
-| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | sign-off `frozen` |
-| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | sign-off `drc`, `lvs` |
+**The 1.2 GHz grade is not signed off, and there is no release 1.1.** The
+grade is the ECO revision's function synthesized and laid out again at an
+833 ps pixel clock, 2.4 Gpixel/s, in release 1.0's outline with its pins and
+pin order (`doc/fast.rst`). Its first whole sign-off run, `make fast-signoff`
+in a clean clone at commit d1d1a67 (fastrec2, `runs/fast_grade.rst`), gave
+**SIGNOFF OPEN quire_irc-fast**: 26 checks passed, the own checks, proofs,
+bad cases and the scaled testbench passed, and its figures stand in
+`runs/signoff.csv`. What is open is the testbench, which cannot change for
+the grade: two of its twelve runs, test=reset_handshake and
+test=black_frames, stop at 0.833 ns on their own sequencing (a negative delay,
+and windows fixed in ns), with no output mismatch. These runs, the same runs
+on both netlists, and the coverage and mutant checks, which need every run to
+pass, stand in `tb/pending`. A copy of the testbench whose windows count in
+pixel periods passes both runs at 0.833 ns and fails on a planted reset
+fault, but it is the project's own check and not the sign-off. A release
+allows nothing open, so release 1.1 waits for a testbench that runs at
+0.833 ns. The grade's column of the table comes from fastrec2, and release
+1.0 still rebuilds to its databases byte for byte after the grade's flow
+changes.
+
+| target (specification) | limit | base | ECO | 1.2 GHz grade (fastrec2) | source |
+|---|---|---|---|---|---|
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | sign-off `slack`, shift |
+| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | sign-off `sdc` |
+| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | 291.3 ps at SS with 5% OCV, in both modes | own clock check |
+| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 24.8 / 15.6 / 12.8 ps | own clock check |
+| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | 5.40% of 47,195 standard cells | own SLVT check |
+| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | 2.401 Gpixel/s (grade's limit 2.4) | bench, workload run |
+| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | 2.3644 Gpixel/s (grade's goal 2.32, a 200 Hz refresh) | bench, workload run |
+| pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, workload run |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | VDD 1.66%, VSS 1.05%, at 42.31 mW with the SRAM powers at 1.2 GHz | sign-off `ir`, `power` |
+| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.04% with the grade's netlist | floorplan check, sign-off `placement`, `frozen` |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | sign-off `routing` |
+| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | 40,205 synthesized, 47,195 placed | sign-off `size`, `placement` |
+| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | n/a | sign-off `frozen`, `goals` |
+| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against release 1.0's base layout; the tree is new | sign-off `frozen` |
+| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | **open**: 10 of 12 runs pass; test=reset_handshake and test=black_frames stop at 0.833 ns on the testbench's own sequencing, on the RTL and both netlists (20 of 24 gate-level items) | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | **open**: not measured, since both checks need every run to pass; the RTL is the ECO revision's | sign-off `coverage`, `mutants` |
+| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
 given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
@@ -81,6 +102,12 @@ cannot be told from it, since the 128 new cells sit in fill sites beside the
 dither unit's loop. The release's layouts draw both committed pictures pixel
 for pixel.
 
+![Routed 1.2 GHz grade](doc/layout_fast.png)
+
+The 1.2 GHz grade's routed layout from fastrec2, drawn and scaled like the
+others. The macros, pins and grid are release 1.0's, and the cells are placed
+anew.
+
 ## What is closed and what is open
 
 Closed:
@@ -104,8 +131,10 @@ Closed:
 - CI (`make ci` through `.ci/run`) passed in 30.3 minutes (1,816 s) in a
   clean clone at commit 9d80a41 with an empty HOME, the ECO revision's bench
   with its gain frames included. The same checks took 1,195 s at commit
-  ef0f1cf; the mutant check, the longest, took 1,812 s against 1,192 s,
-  though no other run shared the machine with this one.
+  ef0f1cf, with no input of theirs changed in between. Every step of the
+  later run took about 1.5 times the CPU time of the earlier one, the mutant
+  check 1,812 s against 1,192 s, so the machine itself ran slower; CI now
+  prints the machine's load and steal time at its start and end.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
@@ -114,7 +143,28 @@ Closed:
   15 cores, with about 166,000 job-seconds of gate-level simulation
   (`runs/release_1_0.rst`).
 
-Open: nothing of the specification's targets. Release 1.0 is the hand-off.
+- The 1.2 GHz grade: its plan with rows R25 to R39 of the design review,
+  constraints at 833 ps, the outline, pins and pin order of release 1.0,
+  layout, views and `make fast-signoff`, with every sign-off check but the
+  testbench's passing in fastrec2 and its own checks passing
+  (`runs/fast_grade.rst`). Release 1.0 rebuilt byte for byte after the
+  grade's flow changes, and `make signoff` now proves the routed base netlist
+  too.
+- The ECO revision's document is cut to the change, its placement, the
+  frozen items, the proofs and their results (`doc/eco.rst`).
+
+Open:
+
+- The 1.2 GHz grade is SIGNOFF OPEN, not signed off. The testbench's runs
+  test=reset_handshake and test=black_frames stop at 0.833 ns, on the RTL and
+  on both netlists, and the coverage and mutant checks, which need every run
+  to pass, are therefore not measured for the grade (`tb/pending`). The
+  testbench cannot change for the grade, so this is not something a layout
+  or RTL change can close. Release 1.1 is not made, since a release allows
+  nothing open. Its views are built from fastrec2's routed database by
+  `make fast`.
+
+Release 1.0 is the hand-off, with nothing of its targets open.
 
 Other weaknesses that are known and listed here because no check fails on
 them:
@@ -152,6 +202,15 @@ them:
   signoff` proves only the ECO netlist.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
+- The testbench does not catch an APB side that keeps holding the bus
+  through a pixel reset. Its step that stops the pixel clock in reset while
+  a transfer holds the bus stops it only after the request has dropped, so a
+  fault that removes that release passed test=reset_handshake and
+  test=black_frames at 0.833 ns and 1.0 ns on the scaled copy of the
+  testbench (`runs/fast_grade.rst`).
+- The scaled testbench of the grade runs on the project's simulator, not in
+  Verilator as the sign-off command's bench does, and its APB reset 200
+  cycles before a frame start becomes a zero delay at phase 0.
 
 The Verilog that Yosys writes from the RTL, which the sign-off command's
 mutant and RTL checks simulate in Verilator, lost lanes 1 to 3 of four
@@ -166,14 +225,14 @@ fixed lanes (commit 5334db3), which every tool reads alike.
 | `rtl/` | the RTL, one module per file, with `irc_pkg` for sizes and schedule |
 | `sim/` | simulation models of the three SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
-| `tests/` | the SRAM model bench and bad inputs of the project's own checks (`tests/cases/`) |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, and their make stages |
+| `tests/` | the SRAM model bench, the scaled testbench patch of the 1.2 GHz grade and bad inputs of the project's own checks (`tests/cases/`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and the 1.2 GHz grade's at 833 ps (`func_fast`, `shift_fast`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, their make stages, the 1.2 GHz grade's settings (`fast.mk`) and release 1.0's pin list |
 | `scripts/` | the floorplan check, the clock, scan-shift, reset and SLVT checks, pictures and the GDS merge |
-| `signoff/` | the sign-off configurations of both revisions, the specification's limits and the own checks' make stages |
-| `designs/` | the design description of each revision |
+| `signoff/` | the sign-off configurations of both revisions and of the 1.2 GHz grade, the limits of each, and the own checks' make stages |
+| `designs/` | the design description of each revision and of the grade |
 | `eco/` | the ECO revision's patches of the specification, RTL and testbench, applied to a copy by `make eco-source` |
-| `doc/` | the specification, the port and register interface, integration notes, the design review, the ECO plan and the note on the diffusion loop |
+| `doc/` | the specification, the port and register interface, integration notes, the design review, the ECO revision, the 1.2 GHz grade's plan and the note on the diffusion loop |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -193,13 +252,15 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks with 12 jobs, and beside them, on four threads: the ECO revision's
+checks with 15 jobs, and beside them, on four threads at lower priority: the ECO revision's
 lock, design and bench checks on the patched sources, the SRAM models' bench
 (and shows it failing on a model that ORs its writes), synthesis, placement
 through detailed placement, the floorplan and scan rules on the placed
 design (and that check failing on a rotated macro), the proof of the placed
 scan netlist against the RTL, and the sign-off command's early check on the
-placed DEF.
+placed DEF. At lower priority it also synthesizes and places the 1.2 GHz
+grade, runs its lock, floorplan and scan rules (and their bad cases) and its
+early check, and runs the grade's scaled testbench with its bad case.
 
 | target | what it does |
 |---|---|
@@ -208,7 +269,10 @@ placed DEF.
 | `make finish gds views` | clock tree, routing, fill, GDS and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
 | `make eco eco-views` | the ECO revision: patched sources in `build/eco/src`, their synthesis, the ECO stage on the routed base into `build/layout_eco/`, and its views in `build/views_eco/` |
 | `make eco-proof`, `make eco-equiv` | the patched RTL with BLACK_EN clear against the freeze commit's RTL, and the ECO layout's netlist against the patched RTL; `-bad` targets show each failing |
-| `make signoff` | both revisions from a clean checkout, their sign-off runs side by side with `--record` (7 and 8 jobs), the own checks of both layouts with their bad cases, and the ECO proofs; `SIGNOFF_FLAGS=--release` for a release, which compares with the committed record instead |
+| `make signoff` | both revisions from a clean checkout, the proof of the routed base netlist, their sign-off runs side by side with `--record` (7 and 8 jobs), the own checks of both layouts with their bad cases, and the ECO proofs; `SIGNOFF_FLAGS=--release` for a release, which compares with the committed record instead |
+| `make fast` | the 1.2 GHz grade: synthesis of the ECO revision's sources at 833 ps into `build/fast/`, layout in release 1.0's outline with its pins into `build/layout_fast/`, views in `build/views_fast/` |
+| `make fast-signoff` | release 1.0's base layout and the grade from a clean checkout, the proof of the grade's routed netlist, its sign-off run with `--record` on 15 jobs, its own checks, the scaled testbench and every bad case |
+| `make fast-bench-scaled` | the scaled testbench's runs at 0.833 and 1.0 ns; `-bad` shows it failing on a planted reset fault |
 | `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make memory-models` | the SRAM models against their bench |
 | `make equiv` | equivalence of a netlist against the RTL |
