@@ -20,13 +20,14 @@ patches applied to a copy by make, and no change of its own. The testbench is
 the ECO revision's, and every run takes ``+period_ns=0.833``. The grade is
 built by ``make fast`` into ``build/fast``, ``build/layout_fast`` and
 ``build/views_fast``, so release 1.0's folders are left alone. Its
-constraints are the functional constraints of release 1.0 with the pixel
-period and the crossing bounds at 833 ps. The shift constraints are shared,
-since scan shift stays at 100 MHz.
+constraints are release 1.0's with the pixel period and the crossing bounds
+at 833 ps. Scan shift stays at 100 MHz, and the grade's shift constraints
+differ from release 1.0's only in the crossing bounds, which the grade's
+limits hold to one pixel period in every mode.
 
-Three settings were added to the layout for the grade. Each is empty by
-default, and release 1.0 is then built exactly as before.
-``CORE_ROWS`` and ``CORE_SITES`` give the core in rows and sites, where the
+Three settings were added to the layout for the grade, and one existing
+setting changes. The new ones are empty by default, and release 1.0 is then
+built exactly as before. ``CORE_ROWS`` and ``CORE_SITES`` give the core in rows and sites, where the
 base sizes it from the netlist at 53% utilization. The grade sets 540 rows of
 4,072 sites, the core of release 1.0, so the die is 224.208 x 150.120 um
 (33,657.9 um2) with the same margins, and the macro script, which places from
@@ -122,11 +123,11 @@ routed grade at SS.
 
 Crossings keep their structure. Each is bounded by its own maximum delay of
 one pixel period (833 ps) that ignores clock latency, with its hold check left
-out, and there are no clock groups and no other false paths. The configuration
-registers are held from the request until the acknowledge falls, and the
-pixel shadows load through clock gates enabled from the acknowledge after two
-synchronizer stages, so data that settle within one pixel period are stable
-before the first enabled edge. The APB clock is now 12 pixel periods, not 10,
+out, and there are no clock groups and no other false paths. The programming
+registers are held while the acknowledge is high, and the pixel shadows load
+through clock gates enabled from the acknowledge after its two-flop
+synchronizer, so data that settle within one pixel period are stable before
+the first enabled edge. The APB clock is now 12 pixel periods, not 10,
 which only lengthens the handshake. The shift mode has its own constraints
 with the same bound. Reset recovery and removal are timed at the six reset
 synchronizer flops, the only flops with an asynchronous clear. The minimum
