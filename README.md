@@ -46,7 +46,7 @@ bad cases and the scaled testbench passed, and its figures stand in
 `runs/signoff.csv`. What is open is the testbench, which cannot change for
 the grade: two of its twelve runs, test=reset_handshake and
 test=black_frames, stop at 0.833 ns on their own sequencing (a negative delay,
-and windows fixed in ns), with no output mismatch. These runs, the same runs
+and windows fixed in ns), and neither reports an output mismatch. These runs, the same runs
 on both netlists, and the coverage and mutant checks, which need every run to
 pass, stand in `tb/pending`. A copy of the testbench whose windows count in
 pixel periods passes both runs at 0.833 ns and fails on a planted reset
