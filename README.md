@@ -134,7 +134,10 @@ Closed:
   ef0f1cf, with no input of theirs changed in between. Every step of the
   later run took about 1.5 times the CPU time of the earlier one, the mutant
   check 1,812 s against 1,192 s, so the machine itself ran slower; CI now
-  prints the machine's load and steal time at its start and end.
+  prints the machine's load and steal time at its start and end. With the
+  1.2 GHz grade's lane added at lower priority, CI passed in 24.7 minutes
+  (1,483 s) in a clean clone at commit 7c504c4 with the machine to itself,
+  the mutant check taking 1,479 s of it, so the mutants set its length.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
