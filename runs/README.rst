@@ -32,6 +32,9 @@ fast-m3  working tree 65, 833 ps partial sign-off +23.4     0         +8.6      
 fast-1   3e86f0c      65, 833 ps partial sign-off +29.0     0         +7.9      n/a        0     7,460         fast_grade.rst
 fastrec  3700cea      65, 833 ps sign-off stopped n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
 fastrec2 d1d1a67      65, 833 ps GDS, sign-off    +29.0     0         +7.9      n/a        0     7,460         fast_grade.rst
+rebuild  9b99925      65         1.0 layouts      n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
+ci-11    437de07      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
+ci-12    7c504c4      65, 833 ps CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -55,6 +58,12 @@ sign-off rows and of fastrec2 is the sign-off command's. fastrec2 is ``make
 fast-signoff`` in a clean clone, SIGNOFF OPEN with the testbench's two runs at
 0.833 ns and the checks that need them on the pending list, and it wrote the
 grade's rows of ``signoff.csv``.
+
+rebuild is ``make synth finish eco`` in a clean clone after the grade's flow
+changes, whose final DEFs and netlists equal release 1.0's byte for byte.
+ci-11 and ci-12 are ``bash .ci/run`` in clean clones with the grade's lane,
+both passing: ci-11 at the lowest priority beside fastrec2 in 3,057 s, and
+ci-12 alone in 1,483 s, of which the mutant check took 1,479 s.
 
 ``gatesim_speed.rst`` records why the routed netlist simulates about ten
 times slower than the synthesized one in the sign-off command's gate-level

@@ -164,8 +164,9 @@ Open:
   to pass, are therefore not measured for the grade (`tb/pending`). The
   testbench cannot change for the grade, so this is not something a layout
   or RTL change can close. Release 1.1 is not made, since a release allows
-  nothing open. Its views are built from fastrec2's routed database by
-  `make fast`.
+  nothing open. Its views come from `make fast`, which builds the same
+  routed database that fastrec2 checked (its final DEF is byte for byte
+  the same at a pinned thread count).
 
 Release 1.0 is the hand-off, with nothing of its targets open.
 
