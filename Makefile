@@ -20,12 +20,11 @@ BENCH_FILES := $(call json_field,bench files)
 ECO_SOURCE := build/eco/src
 SIM_FILES := $(RTL_FILES) sim/irc_ram_model.v sim/fakeram7_64x28.v sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff fast-signoff eco-source eco-bench
+.PHONY: FORCE synth equiv early bench sim ci ci-layout signoff fast-signoff eco-source eco-bench fast-bench-source fast-bench
 FORCE:
 
 include tools/tools.mk
 -include tools/eco_proof.mk
--include tools/fast_bench.mk
 
 # the sign-off command's own parallel jobs (simulations, mutants); the layout keeps THREADS,
 # so that its results repeat
@@ -76,6 +75,32 @@ $(ECO_SOURCE)/applied: build/eco/source.sha
 
 ECO_BENCH_JOBS ?= 4
 
+# the 1.2 GHz grade's testbench: the ECO revision's, with tests/fast_bench_scaled.patch applied to a
+# copy, exactly, without offset or fuzz. The patch counts the testbench's planning windows in pixel
+# periods, so that its runs keep their sequence at 0.833 ns; at 1.0 ns it changes nothing. The
+# grade's design description reads this copy and the ECO revision's model
+FAST_BENCH_PATCH := tests/fast_bench_scaled.patch
+FAST_BENCH_DIR := build/fast/bench
+
+fast-bench-source: $(FAST_BENCH_DIR)/applied
+
+build/fast/bench.sha: FORCE
+	$(call content_stamp,$(FAST_BENCH_PATCH) $(ECO_PATCHES) $(ECO_BASE_SOURCES),$(FAST_BENCH_DIR))
+
+$(FAST_BENCH_DIR)/applied: build/fast/bench.sha $(ECO_SOURCE)/applied
+	rm -rf $(FAST_BENCH_DIR)
+	mkdir -p $(FAST_BENCH_DIR)/tb
+	cp $(ECO_SOURCE)/tb/quire_irc_tb.sv $(FAST_BENCH_DIR)/tb/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(FAST_BENCH_DIR) < $(FAST_BENCH_PATCH) \
+	  > build/fast/bench_patch.log 2>&1 || { cat build/fast/bench_patch.log; exit 1; }
+	! grep -qiE 'offset|fuzz|reject' build/fast/bench_patch.log || { cat build/fast/bench_patch.log; exit 1; }
+	touch $@
+
+FAST_BENCH_JOBS ?= 4
+
+fast-bench: eco-source fast-bench-source
+	signoff run $(FAST_CONFIG) -j $(FAST_BENCH_JOBS) --only lock,design,bench --out build/signoff_fast_bench
+
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) -j $(ECO_BENCH_JOBS) --only lock,design,bench --out build/signoff_eco_bench
 
@@ -110,8 +135,7 @@ signoff:
 
 # the 1.2 GHz grade from this checkout: release 1.0's base layout first, whose outline and pins the
 # grade keeps, then the grade to GDS and views, the proof of its routed netlist, its sign-off run on
-# every core, and its own checks with their bad cases; the scaled testbench stands in for the two
-# runs that the testbench cannot make at 0.833 ns
+# every core, and its own checks with their bad cases
 FAST_SIGNOFF_DIR ?= build/signoff_fast
 FAST_SIGNOFF_JOBS ?= 15
 FAST_OWN_DIR := build/own_checks_fast
@@ -119,7 +143,7 @@ FAST_OWN_DIR := build/own_checks_fast
 fast-signoff:
 	$(MAKE) synth
 	$(MAKE) finish
-	$(MAKE) fast
+	$(MAKE) fast fast-bench-source
 	$(MAKE) $(FAST_SETTINGS) equiv EQUIV_NETLIST=$(FAST_LAYOUT_DIR)/final.v EQUIV_NAME=fast_final
 	mkdir -p $(FAST_SIGNOFF_DIR)
 	status=0; signoff run $(FAST_CONFIG) -j $(FAST_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FAST_SIGNOFF_DIR) \
@@ -128,7 +152,6 @@ fast-signoff:
 	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks
 	$(MAKE) $(FAST_SETTINGS) OWN_DIR=$(FAST_OWN_DIR) own-checks-bad
 	$(MAKE) $(FAST_SETTINGS) equiv-bad EQUIV_NETLIST=$(FAST_LAYOUT_DIR)/final.v EQUIV_NAME=fast_final
-	$(MAKE) fast-bench-scaled fast-bench-scaled-bad
 	test "$$(cat $(FAST_SIGNOFF_DIR).rc)" = 0
 
 # the function checks run beside the models' bench, synthesis, placement and the proof of both
@@ -145,7 +168,7 @@ ci:
 	$(call ci_machine,start)
 	$(MAKE) eco-source
 	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
-	  nice -n 10 $(MAKE) fast-early fast-bench-scaled fast-bench-scaled-bad > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	  nice -n 10 $(MAKE) fast-early fast-bench > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
 	  layout=0; nice -n 10 $(MAKE) ci-layout || layout=$$?; \
 	  grade=0; wait $$fast || grade=$$?; \
 	  function=0; wait $$bench || function=$$?; \

@@ -54,7 +54,7 @@
     "top": "quire_irc_tb",
     "files": [
       "build/eco/src/tb/irc_model_pkg.sv",
-      "build/eco/src/tb/quire_irc_tb.sv"
+      "build/fast/bench/tb/quire_irc_tb.sv"
     ],
     "inc": [],
     "data": [],

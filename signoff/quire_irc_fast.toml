@@ -119,6 +119,12 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 patch = "tests/cases/eco_black_from_value.patch"
 fails = "bench:run/test=black_level,period_ns=0.833"
 
+# a reset fault that only the bench's black_frames run sees: the control shadows keep BLACK_EN
+# through a pixel reset; this run is one of the two that the scaled testbench plans in pixel periods
+[[fault]]
+patch = "tests/cases/shadow_gate_no_reset.patch"
+fails = "bench:run/test=black_frames,period_ns=0.833"
+
 [power]
 workload = "test=workload,period_ns=0.833"
 
