@@ -17,7 +17,9 @@ Sources and build
 
 The grade reads the ECO revision's sources, the base files with the ECO
 patches applied to a copy by make, and no change of its own. The testbench is
-the ECO revision's, and every run takes ``+period_ns=0.833``. The grade is
+the ECO revision's with the windows that plan its sequences counted in pixel
+periods (section Checks and deliverables), and every run takes
+``+period_ns=0.833``. The grade is
 built by ``make fast`` into ``build/fast``, ``build/layout_fast`` and
 ``build/views_fast``, so release 1.0's folders are left alone. Its
 constraints are release 1.0's with the pixel period and the crossing bounds
@@ -291,20 +293,61 @@ chain, and no unknown control output after reset. Each own check and the
 netlist proof are run once on a bad input as well. ``make signoff`` for
 release 1.0 now proves the routed base netlist too.
 
-The testbench cannot change for the grade, and two of its runs stop at
-0.833 ns on its own sequencing, which assumes a 1.0 ns period:
-test=reset_handshake on a negative delay, and test=black_frames on windows
-fixed in ns. They stand in the testbench's pending list with the gate-level
-runs of the same tests, and with the coverage and mutant checks, which need
-every run to pass first. The grade therefore cannot be signed off with this
-testbench. A copy of the testbench in which those windows count in pixel
-periods (``make fast-bench-scaled``) runs both tests at 0.833 ns and 1.0 ns on
-the simulator, and its bad case, a pixel reset that no longer clears the
-control shadows, must fail.
+The grade's testbench is the ECO revision's with one patch,
+``tests/fast_bench_scaled.patch``, which make applies to a copy exactly,
+without offset or fuzz (``make fast-bench-source``, into ``build/fast/bench``).
+The grade's design description names that copy and the ECO revision's
+reference model, so that every bench, gate-level, coverage and mutant run of
+the grade uses it. As written, the testbench assumes a 1.0 ns pixel period in
+four places that plan its sequences, and two of its twelve runs stop at
+0.833 ns: test=reset_handshake on a negative delay, and test=black_frames on
+windows fixed in ns. The patch changes exactly these four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - As written
+     - In the grade's copy
+     - Why
+   * - frame start planned as a clean copy: guard after a pixel release
+     - 600 ns
+     - 600 pixel periods
+     - the pixel side's frames come 1.2 times sooner at 0.833 ns, so a window
+       in ns lets a frame start fall inside it
+   * - copy guard after a clean frame start
+     - 400 ns
+     - 400 pixel periods
+     - the same
+   * - APB reset of test=reset_handshake at j = -6
+     - (200 + phase) periods less 200 ns after the frame start's plan
+     - (200 + phase) periods less 200 periods
+     - below 1.0 ns the delay goes negative and the simulator stops
+   * - idle after an APB reset in test=black_frames
+     - 500 pixel cycles
+     - ceil(500 ns / period) pixel cycles
+     - the idle must cover the 500 ns guard after the APB release at any
+       period
+
+At 1.0 ns each change gives the original value, so the copy runs the ECO
+revision's sequences unchanged there. No check, output comparison, model
+comparison or APB timing changes; at phase 0 the j = -6 reset has a zero
+delay in the original testbench at 1.0 ns too, so the patch adds no new
+corner. The patch is part of the project's locked inputs beside the testbench
+and the ECO revision's testbench patch.
+
+The grade's configuration has a fault of its own beside the ECO revision's:
+``tests/cases/shadow_gate_no_reset.patch`` stops forcing the control shadows'
+clock gate on in reset, so that a pixel reset leaves BLACK_EN and the rest of
+CTRL's shadows as they were. Only test=black_frames, one of the two runs that
+the patch makes possible at 0.833 ns, shows it (on pixels of the partial frame
+after a reset), and the sign-off command's fault check requires that run to
+fail on it.
 
 The grade's views are written as release 1.0's are, into ``build/views_fast``:
 GDS, LEF, the netlist, SPEF, the constraints, and Liberty at the slow, typical
 and fast corners, each corner in a session of its own. The Quire-IRC
 integration notes give the grade's clock, power and IR figures. CI runs the
-grade's lock check, synthesis, placement, floorplan and scan rules and the
-early sign-off check on its placed layout at every landing.
+grade's synthesis, placement, floorplan and scan rules, the early sign-off
+check on its placed layout, and the sign-off command's lock, design and bench
+checks on the grade at every landing.
