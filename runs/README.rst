@@ -35,6 +35,8 @@ fastrec2 d1d1a67      65, 833 ps GDS, sign-off    +29.0     0         +7.9      
 rebuild  9b99925      65         1.0 layouts      n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
 ci-11    437de07      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
 ci-12    7c504c4      65, 833 ps CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+rel-1.1  a6a89eb      65, 833 ps release, grade   +29.0     0         +7.9      n/a        0     7,460         release_1_1.rst
+ci-13    1ed8f16      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -65,13 +67,22 @@ ci-11 and ci-12 are ``bash .ci/run`` in clean clones with the grade's lane,
 both passing: ci-11 at the lowest priority beside fastrec2 in 3,057 s, and
 ci-12 alone in 1,483 s, of which the mutant check took 1,479 s.
 
+rel-1.1 is release 1.1: ``make fast-signoff SIGNOFF_FLAGS=--release`` in a
+clean clone, the 1.2 GHz grade with its testbench copy signed off with the
+release bars (SIGNOFF PASS quire_irc-fast) and compared with ``signoff.csv``,
+whose grade rows fastrec2 wrote; its final DEF is fastrec2's. ci-13 is ``bash
+.ci/run`` in a clean clone with the grade's lane running the sign-off
+command's lock, design and bench checks on the grade; it passed in 1,083 s
+beside the last four to five gate-level runs of rel-1.1, the base's mutant
+check taking 1,080 s.
+
 ``gatesim_speed.rst`` records why the routed netlist simulates about ten
 times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
 
 ``signoff.csv`` holds the figures of the runs on record: the third full pass
 for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS, and
-fastrec2 for the 1.2 GHz grade. The
+fastrec2 for the 1.2 GHz grade, whose figures release 1.1 matched. The
 sign-off command writes a configuration's rows with ``--record``, as ``make
 signoff`` runs it, and the file is committed as written. A release compares
 its figures with these rows and cannot write them.

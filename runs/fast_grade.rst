@@ -123,8 +123,10 @@ testbench's pending list. The bench also measures the pixel clock it applied
 as 0.834 ns, because the half period of 0.4165 ns rounds to the simulator's
 1 ps step.
 
-A copy of the testbench stands in for the two runs (``make
-fast-bench-scaled``). ``tests/fast_bench_scaled.patch`` counts the guard after
+A copy of the testbench stood in for the two runs (``make
+fast-bench-scaled`` at the time; since release 1.1 that copy is the grade's
+own testbench in the sign-off command's checks, and the make targets are gone,
+``release_1_1.rst``). ``tests/fast_bench_scaled.patch`` counts the guard after
 a pixel release, the copy guard and the APB reset 200 cycles before a frame
 start in pixel periods, and the idle after an APB reset in ns, so that it
 covers the 500 ns guard after the APB release at any period. Checks, model
@@ -141,7 +143,8 @@ black_frames at 1.0 ns             1.4 s   BENCH PASS
 ================================== ======= ============
 
 Its bad case takes the pixel reset out of the enable of the control shadows'
-clock gate (``tests/cases/shadow_gate_no_reset.sed``), so that BLACK_EN
+clock gate (``tests/cases/shadow_gate_no_reset.sed`` then, a fault of the
+grade's configuration as ``tests/cases/shadow_gate_no_reset.patch`` since), so that BLACK_EN
 survives a pixel reset. black_frames at 0.833 ns then ends in BENCH FAIL with
 5,172 mismatches, the first in the partial frame after the reset::
 
