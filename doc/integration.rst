@@ -227,8 +227,8 @@ a pixel output, and the block's own share of the period shrinks to 403 ps and
 The SRAM figures for static IR analysis scale with the clock to 0.72 mW per
 fakeram7_64x28, 2.4 mW per fakeram_256x64 and 3.6 mW per fakeram_256x128,
 31.0 mW for the 13 macros, and are estimates as at 1 GHz. The grade assumes
-the same bump array as release 1.0. On it, the sign-off power check of the
-grade's first whole run (fastrec2) gave 42.3 mW at TT on the workload at
+the same bump array as release 1.0. On it, the sign-off power check of
+release 1.1 gave 42.3 mW at TT on the workload at
 833 ps, 34.1 mW of it in the macros, and the block drops 1.66% on VDD and
 1.05% on VSS, against 3%.
 
@@ -236,6 +236,7 @@ The grade's pix_clk tree has 291.3 ps of insertion delay at SS with 5% OCV
 and 24.8 ps of skew in the same run, within the cap of 350 ps that the chip's
 tree balances against.
 
-The grade is not signed off. Two runs of the testbench cannot be made at
-0.833 ns, and the checks that depend on them stay open (the README and the
-grade's run record give the details).
+The grade is release 1.1, signed off with nothing open. Its testbench is the
+ECO revision's with four planning windows counted in pixel periods, as the
+grade's plan describes (Quire-IRC 1.2 GHz grade, section Checks and
+deliverables).

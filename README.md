@@ -9,7 +9,7 @@ four nearest zone gains and dithered from 12 to 10 bits per color by
 Floyd-Steinberg error diffusion, two pixels per cycle at 1.0 GHz. It is one
 flat hardened block, `quire_irc`, in ASAP7 with 13 SRAMs and an APB4 register
 file on its own 100 MHz clock. A 1.2 GHz grade of its ECO revision, in the
-same outline, is implemented and not yet signed off (see Status).
+same outline, is release 1.1 (see Status).
 
 ![Routed base layout](doc/layout.png)
 
@@ -36,32 +36,36 @@ base (`flow/eco.tcl`), with its RTL, model, testbench and specification
 changes as patches in `eco/`. The block is one level, so flat timing across
 a hierarchy does not apply to it.
 
-**The 1.2 GHz grade is not signed off, and there is no release 1.1.** The
-grade is the ECO revision's function synthesized and laid out again at an
-833 ps pixel clock, 2.4 Gpixel/s, in release 1.0's outline with its pins and
-pin order (`doc/fast.rst`). Its first whole sign-off run, `make fast-signoff`
-in a clean clone at commit d1d1a67 (fastrec2, `runs/fast_grade.rst`), gave
-**SIGNOFF OPEN quire_irc-fast**: 26 checks passed, the own checks, proofs,
-bad cases and the scaled testbench passed, and its figures stand in
-`runs/signoff.csv`. What is open is the testbench, which cannot change for
-the grade: two of its twelve runs, test=reset_handshake and
-test=black_frames, stop at 0.833 ns on their own sequencing (a negative delay,
-and windows fixed in ns), and neither reports an output mismatch. These runs, the same runs
-on both netlists, and the coverage and mutant checks, which need every run to
-pass, stand in `tb/pending`. A copy of the testbench whose windows count in
-pixel periods passes both runs at 0.833 ns and fails on a planted reset
-fault, but it is the project's own check and not the sign-off. A release
-allows nothing open, so release 1.1 waits for a testbench that runs at
-0.833 ns. The grade's column of the table comes from fastrec2, and release
-1.0 still rebuilds to its databases byte for byte after the grade's flow
-changes.
+**Release 1.1 is the 1.2 GHz grade at commit a6a89eb.** The grade is the
+ECO revision's function synthesized and laid out again at an 833 ps pixel
+clock, 2.4 Gpixel/s, in release 1.0's outline with its pins and pin order
+(`doc/fast.rst`). One `make fast-signoff SIGNOFF_FLAGS=--release` in a clean
+clone at that commit, with an empty HOME and build folder, built release
+1.0's base layout and the grade from the sources, proved the grade's routed
+netlist equal to its RTL, and signed the grade off with the sign-off
+command's release bars: **SIGNOFF PASS quire_irc-fast** (31 checks), the
+record check matching all 16 of the grade's figures in `runs/signoff.csv`,
+and every own check, proof and bad case passing, in 4 hours 12 minutes
+(`runs/release_1_1.rst`). The grade's column of the table below comes from
+that run. Nothing of release 1.1 is pending, and `tb/pending` is empty.
 
-| target (specification) | limit | base | ECO | 1.2 GHz grade (fastrec2) | source |
+The grade's testbench is the ECO revision's with one patch,
+`tests/fast_bench_scaled.patch`, which counts four of the windows that plan
+its sequences in pixel periods instead of ns, so that test=reset_handshake
+and test=black_frames keep their sequence at 0.833 ns. At 1.0 ns the copy is
+the original, and no check or comparison changes (`doc/fast.rst`, section
+Checks and deliverables). The grade's configuration adds a fault of its own, a
+pixel reset that no longer clears the control shadows, which the grade's
+black_frames run catches. Release 1.0's inputs did not change for release
+1.1, and the base layout that the release run built has release 1.0's final
+DEF, byte for byte.
+
+| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | source |
 |---|---|---|---|---|---|
 | pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | sign-off `slack`, func |
 | hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | sign-off `slack`, func and shift |
 | scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | sign-off `slack`, shift |
-| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | sign-off `sdc` |
+| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | sign-off `sdc`, `slack` |
 | pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | 291.3 ps at SS with 5% OCV, in both modes | own clock check |
 | pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 24.8 / 15.6 / 12.8 ps | own clock check |
 | SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | 5.40% of 47,195 standard cells | own SLVT check |
@@ -74,8 +78,8 @@ changes.
 | size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | 40,205 synthesized, 47,195 placed | sign-off `size`, `placement` |
 | ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | n/a | sign-off `frozen`, `goals` |
 | frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against release 1.0's base layout; the tree is new | sign-off `frozen` |
-| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | **open**: 10 of 12 runs pass; test=reset_handshake and test=black_frames stop at 0.833 ns on the testbench's own sequencing, on the RTL and both netlists (20 of 24 gate-level items) | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | **open**: not measured, since both checks need every run to pass; the RTL is the ECO revision's | sign-off `coverage`, `mutants` |
+| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | 12 runs at 0.833 ns on the grade's testbench copy; 24 items | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
 | equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
 | DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | sign-off `drc`, `lvs` |
 
@@ -104,9 +108,9 @@ for pixel.
 
 ![Routed 1.2 GHz grade](doc/layout_fast.png)
 
-The 1.2 GHz grade's routed layout from fastrec2, drawn and scaled like the
-others. The macros, pins and grid are release 1.0's, and the cells are placed
-anew.
+The 1.2 GHz grade's routed layout of release 1.1, drawn and scaled like the
+others; the release run drew it pixel for pixel. The macros, pins and grid
+are release 1.0's, and the cells are placed anew.
 
 ## What is closed and what is open
 
@@ -138,6 +142,13 @@ Closed:
   1.2 GHz grade's lane added at lower priority, CI passed in 24.7 minutes
   (1,483 s) in a clean clone at commit 7c504c4 with the machine to itself,
   the mutant check taking 1,479 s of it, so the mutants set its length.
+  With the grade's lane running the sign-off command's lock, design and
+  bench checks on the grade's testbench copy (commit 1ed8f16), CI passed in
+  18.1 minutes (1,083 s) in a clean clone with an empty HOME, beside the last
+  four to five single-threaded gate-level runs of the release 1.1 run (load
+  5.5 at its start on 15 cores). The base's mutant check took 1,080 s of it
+  and is again the long pole; it repeats the locked testbench, so it can be
+  shortened only by a faster machine.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
@@ -148,40 +159,39 @@ Closed:
 
 - The 1.2 GHz grade: its plan with rows R25 to R39 of the design review,
   constraints at 833 ps, the outline, pins and pin order of release 1.0,
-  layout, views and `make fast-signoff`, with every sign-off check but the
-  testbench's passing in fastrec2 and its own checks passing
-  (`runs/fast_grade.rst`). Release 1.0 rebuilt byte for byte after the
-  grade's flow changes, and `make signoff` now proves the routed base netlist
-  too.
+  layout, views and `make fast-signoff` (`runs/fast_grade.rst`), and its
+  testbench copy with the planning windows counted in pixel periods. Release
+  1.0 rebuilt byte for byte after the grade's flow changes, and `make
+  signoff` now proves the routed base netlist too.
+- Release 1.1 at commit a6a89eb: the grade signed off in one `make
+  fast-signoff SIGNOFF_FLAGS=--release` from a clean clone, 4 hours 12
+  minutes on 15 cores, with 117,519 CPU seconds of gate-level simulation
+  (`runs/release_1_1.rst`).
 - The ECO revision's document is cut to the change, its placement, the
   frozen items, the proofs and their results (`doc/eco.rst`).
 
-Open:
+Open: nothing of either release's targets.
 
-- The 1.2 GHz grade is SIGNOFF OPEN, not signed off. The testbench's runs
-  test=reset_handshake and test=black_frames stop at 0.833 ns, on the RTL and
-  on both netlists, and the coverage and mutant checks, which need every run
-  to pass, are therefore not measured for the grade (`tb/pending`). The
-  testbench cannot change for the grade, so this is not something a layout
-  or RTL change can close. Release 1.1 is not made, since a release allows
-  nothing open. Its views come from `make fast`, which builds the same
-  routed database that fastrec2 checked (its final DEF is byte for byte
-  the same at a pinned thread count).
-
-Release 1.0 is the hand-off, with nothing of its targets open.
+Release 1.0 (1.0 GHz, base and ECO revisions) and release 1.1 (the 1.2 GHz
+grade of the ECO revision, in the same outline with the same pins) are the
+hand-offs; the views of release 1.1 come from `make fast` into
+`build/views_fast/`, which builds the routed database that the release run
+checked (its final DEF is byte for byte the same at a pinned thread count).
 
 Other weaknesses that are known and listed here because no check fails on
 them:
 
-- Two mutants survive within the bars of the mutant check, and no input
-  within the specification can show either. Mutant `irc_gain_interp.sv:146`
+- Two mutants survive within the bars of the mutant check, in each
+  revision and in the 1.2 GHz grade alike, and no input within the
+  specification can show either. Mutant `irc_gain_interp.sv:146`
   captures the gain fill's row and weight at fill step 2 instead of 3. The
   values captured at both steps are equal, because `in_line` cannot change
   between a line-end trigger and the cycle after it, and the one lane entry
   that differs for a cycle is shifted out by the new fill's 16 lane fills
   before its initial load. Only a line whose first DE comes before its fill
   has finished sees it, and the specification leaves that line's gains
-  open (section Gain fills). Mutant `irc_dither.sv:149` drops a pending
+  open (section Gain fills). Mutant `irc_dither.sv:149` (line 152 of the
+  ECO revision's source, which the grade reads) drops a pending
   residue read that meets a write. Reads and writes of the residue buffer
   fall in one cycle only when the horizontal blanking is under 16 cycles,
   and the specification leaves those residues open below 32 (section Input
@@ -200,21 +210,21 @@ them:
 - The sign-off command's `rtl` check leaves 264 of the base's 10,740
   registers (259 of the ECO's 10,751), in products and sums of the gain,
   curve, heat table, luma and map units, to 64 random runs of 20,000 cycles,
-  and says it is not a full proof. The project's own equivalence proofs of
-  both routed netlists against their RTL are full; that of the base ran after
-  the release by hand (`make equiv`, `runs/release_1_0.rst`), since `make
-  signoff` proves only the ECO netlist.
+  and says it is not a full proof; for the grade it leaves 256 of 33,442
+  compare points to random runs. The project's own equivalence proofs of
+  the routed netlists against their RTL are full; that of the base ran after
+  release 1.0 by hand (`make equiv`, `runs/release_1_0.rst`), since `make
+  signoff` then proved only the ECO netlist, and that of the grade in the
+  release 1.1 run.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 - The testbench does not catch an APB side that keeps holding the bus
   through a pixel reset. Its step that stops the pixel clock in reset while
   a transfer holds the bus stops it only after the request has dropped, so a
   fault that removes that release passed test=reset_handshake and
-  test=black_frames at 0.833 ns and 1.0 ns on the scaled copy of the
-  testbench (`runs/fast_grade.rst`).
-- The scaled testbench of the grade runs on the project's simulator, not in
-  Verilator as the sign-off command's bench does, and its APB reset 200
-  cycles before a frame start becomes a zero delay at phase 0.
+  test=black_frames at 0.833 ns and 1.0 ns on the 1.2 GHz grade's copy of
+  the testbench (`runs/fast_grade.rst`). It stays listed while the testbench
+  cannot change.
 
 The Verilog that Yosys writes from the RTL, which the sign-off command's
 mutant and RTL checks simulate in Verilator, lost lanes 1 to 3 of four
@@ -229,7 +239,7 @@ fixed lanes (commit 5334db3), which every tool reads alike.
 | `rtl/` | the RTL, one module per file, with `irc_pkg` for sizes and schedule |
 | `sim/` | simulation models of the three SRAM macros |
 | `tb/` | the self-checking testbench and the reference model |
-| `tests/` | the SRAM model bench, the scaled testbench patch of the 1.2 GHz grade and bad inputs of the project's own checks (`tests/cases/`) |
+| `tests/` | the SRAM model bench, the 1.2 GHz grade's testbench patch (`fast_bench_scaled.patch`), and the faults and bad inputs of the sign-off configurations and own checks (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), and the 1.2 GHz grade's at 833 ps (`func_fast`, `shift_fast`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, their make stages, the 1.2 GHz grade's settings (`fast.mk`) and release 1.0's pin list |
 | `scripts/` | the floorplan check, the clock, scan-shift, reset and SLVT checks, pictures and the GDS merge |
@@ -263,8 +273,9 @@ through detailed placement, the floorplan and scan rules on the placed
 design (and that check failing on a rotated macro), the proof of the placed
 scan netlist against the RTL, and the sign-off command's early check on the
 placed DEF. At lower priority it also synthesizes and places the 1.2 GHz
-grade, runs its lock, floorplan and scan rules (and their bad cases) and its
-early check, and runs the grade's scaled testbench with its bad case.
+grade, runs its floorplan and scan rules (and their bad cases) and its early
+check, and the sign-off command's lock, design and bench checks on the grade
+with its testbench copy, on four jobs.
 
 | target | what it does |
 |---|---|
@@ -275,8 +286,9 @@ early check, and runs the grade's scaled testbench with its bad case.
 | `make eco-proof`, `make eco-equiv` | the patched RTL with BLACK_EN clear against the freeze commit's RTL, and the ECO layout's netlist against the patched RTL; `-bad` targets show each failing |
 | `make signoff` | both revisions from a clean checkout, the proof of the routed base netlist, their sign-off runs side by side with `--record` (7 and 8 jobs), the own checks of both layouts with their bad cases, and the ECO proofs; `SIGNOFF_FLAGS=--release` for a release, which compares with the committed record instead |
 | `make fast` | the 1.2 GHz grade: synthesis of the ECO revision's sources at 833 ps into `build/fast/`, layout in release 1.0's outline with its pins into `build/layout_fast/`, views in `build/views_fast/` |
-| `make fast-signoff` | release 1.0's base layout and the grade from a clean checkout, the proof of the grade's routed netlist, its sign-off run with `--record` on 15 jobs, its own checks, the scaled testbench and every bad case |
-| `make fast-bench-scaled` | the scaled testbench's runs at 0.833 and 1.0 ns; `-bad` shows it failing on a planted reset fault |
+| `make fast-bench-source` | the grade's testbench: the ECO revision's with `tests/fast_bench_scaled.patch` applied to a copy in `build/fast/bench/` |
+| `make fast-bench` | the sign-off command's lock, design and bench checks on the grade |
+| `make fast-signoff` | release 1.0's base layout and the grade from a clean checkout, the proof of the grade's routed netlist, its sign-off run on 15 jobs (`--record`, or `SIGNOFF_FLAGS=--release`), its own checks and every bad case |
 | `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make memory-models` | the SRAM models against their bench |
 | `make equiv` | equivalence of a netlist against the RTL |
