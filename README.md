@@ -147,8 +147,9 @@ Closed:
   18.1 minutes (1,083 s) in a clean clone with an empty HOME, beside the last
   four to five single-threaded gate-level runs of the release 1.1 run (load
   5.5 at its start on 15 cores). The base's mutant check took 1,080 s of it
-  and is again the long pole; it repeats the locked testbench, so it can be
-  shortened only by a faster machine.
+  and is again the long pole. It took 1,479 s in ci-12, so whether CI stays
+  under 20 minutes follows the machine's speed; the check repeats the runs
+  of the locked testbench, which the project cannot shorten.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
