@@ -35,6 +35,8 @@ fastrec2 d1d1a67      65, 833 ps GDS, sign-off    +29.0     0         +7.9      
 rebuild  9b99925      65         1.0 layouts      n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
 ci-11    437de07      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           fast_grade.rst
 ci-12    7c504c4      65, 833 ps CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+try-1.1  working tree 65, 833 ps bench and faults n/a       n/a       n/a       n/a        n/a   n/a           (below)
+rec-1.1  a6a89eb      65, 833 ps record, stopped  n/a       n/a       n/a       n/a        n/a   n/a           release_1_1.rst
 rel-1.1  a6a89eb      65, 833 ps release, grade   +29.0     0         +7.9      n/a        0     7,460         release_1_1.rst
 ci-13    1ed8f16      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
@@ -66,6 +68,18 @@ changes, whose final DEFs and netlists equal release 1.0's byte for byte.
 ci-11 and ci-12 are ``bash .ci/run`` in clean clones with the grade's lane,
 both passing: ci-11 at the lowest priority beside fastrec2 in 3,057 s, and
 ci-12 alone in 1,483 s, of which the mutant check took 1,479 s.
+
+try-1.1 was ``signoff run`` on the grade with ``--only
+lock,design,bench,faults,goals`` in the working tree, with the files that
+a6a89eb then committed, before the release was started: lock 3 of 3, design
+14 of 14, bench 16 of 16 (both runs that had stopped at 0.833 ns passed, with
+2.401 and 2.3644 Gpixel/s and 6 cycles, the recorded figures), faults 2 of 2
+with the new reset fault caught by test=black_frames, and goals 3 of 4, the
+fourth an error because a partial run measures no die area. It decided that
+the release could start without a new record. rec-1.1 was a partial run with
+``--record`` of lock, design, bench, coverage and mutants beside rel-1.1 at
+lower priority; it passed lock, design, bench and coverage (3 of 3) and was
+stopped in its mutant check after 2 hours 46 minutes, writing nothing.
 
 rel-1.1 is release 1.1: ``make fast-signoff SIGNOFF_FLAGS=--release`` in a
 clean clone, the 1.2 GHz grade with its testbench copy signed off with the
