@@ -17,6 +17,13 @@ export CORE_MARGIN = 2.16
 export CORE_ROWS ?=
 export CORE_SITES ?=
 export PIN_PLACEMENT ?=
+# a derivative with a macro plan of its own names its macro script and the channels west of its
+# macro columns, the pin list whose order its pin script keeps, and the plan that the floorplan
+# check holds it to (scripts/check_floorplan.py --plan); all are empty or release 1.0's by default
+export PIN_ORDER ?=
+export MACRO_SCRIPT ?= $(FLOW_DIR)macros.tcl
+export MACRO_COLUMN_GAPS ?=
+FLOORPLAN_PLAN ?=
 export MACRO_HALO = 2
 export MACRO_CHANNEL = 14
 export MACRO_STACK_ROWS = 8
@@ -51,12 +58,12 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SETUP_MISS = 30
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
-LAYOUT_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES PIN_PLACEMENT MACRO_HALO MACRO_CHANNEL MACRO_STACK_ROWS \
+LAYOUT_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES PIN_PLACEMENT PIN_ORDER MACRO_SCRIPT MACRO_COLUMN_GAPS MACRO_HALO MACRO_CHANNEL MACRO_STACK_ROWS \
   APB_WINDOW TAP_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_MAX_LENGTH PLACE_DENSITY DITHER_PADDING \
   NUM_THREADS PNR
 
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(PIN_PLACEMENT) \
-  $(addprefix $(FLOW_DIR),setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(PIN_PLACEMENT) $(PIN_ORDER) $(MACRO_SCRIPT) \
+  $(addprefix $(FLOW_DIR),setup.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl)
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) \
   $(addprefix $(FLOW_DIR),setup.tcl place.tcl scan_stitch.tcl)
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR),setup.tcl modes.tcl cts.tcl)
@@ -72,7 +79,8 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_64x28 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --scan $(LAYOUT_DIR)/3_scan.def \
   --chains $(LAYOUT_DIR)/scan_chains.txt --settings $(FLOW_DIR)layout.mk --lef $(LAYOUT_LEFS) \
-  $(if $(CORE_ROWS),--outline $(CORE_ROWS) $(CORE_SITES))
+  $(if $(CORE_ROWS),--outline $(CORE_ROWS) $(CORE_SITES)) \
+  $(if $(FLOORPLAN_PLAN),--plan $(FLOORPLAN_PLAN) --set CORE_UTILIZATION=$(CORE_UTILIZATION))
 
 # what the top-level CI and early sign-off run on
 EARLY_INPUT := $(LAYOUT_DIR)/6_place.def

@@ -5,6 +5,9 @@ import argparse
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--single", action="store_true", help="one point a bump, on its nearest strap")
+parser.add_argument("--die-width", type=float, default=224.208, help="die width in um (release 1.0's by default)")
+parser.add_argument("--core-top", type=float, default=None,
+                    help="north end of the straps in um; feed points beyond it are left out")
 args = parser.parse_args()
 
 # package assumption: each rail's bumps on a 50 um square pitch, the two rails' columns 25 um
@@ -12,7 +15,7 @@ args = parser.parse_args()
 bump_pitch = 50.0
 pad = 16.0
 rows = [25.0, 75.0, 125.0]
-die_width = 224.208
+die_width = args.die_width
 
 # M9 straps of the grid: 1.8 um wide at 10 um pitch per rail, VSS at 4.16 um and VDD at 9.16 um
 strap_pitch = 10.0
@@ -27,12 +30,13 @@ for net in ("VDD", "VSS"):
     x = first_bump[net]
     while x + pad / 2 <= die_width:
         for y in rows:
-            own = [straps[net] + k * strap_pitch for k in range(23)]
+            own = [straps[net] + k * strap_pitch for k in range(int(die_width // strap_pitch) + 1)]
             covered = [s for s in own if abs(s - x) + strap_width / 2 <= pad / 2]
             if args.single:
                 points = [(covered[0], y)]
             else:
-                points = [(s, y + dy) for s in covered for dy in (-8.0, -4.0, 0.0, 4.0, 8.0)]
+                points = [(s, y + dy) for s in covered for dy in (-8.0, -4.0, 0.0, 4.0, 8.0)
+                          if args.core_top is None or y + dy <= args.core_top]
             line = ", ".join(f'["M9", {px:.2f}, {py:.1f}]' for px, py in points)
             print(f"  {line},")
         x += bump_pitch

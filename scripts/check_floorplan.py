@@ -5,10 +5,31 @@ import argparse
 import re
 import sys
 
-NORTH_ROW = ["u_raw_heat_ram0", "u_raw_heat_ram1", "u_shaped_heat_ram0", "u_shaped_heat_ram1",
-             "u_gain_ram0", "u_gain_ram1"]
-SOUTH_ROW = ["u_zone_row_ram", "u_window_ram0", "u_window_ram1", "u_history_ram0", "u_history_ram1",
-             "u_residue_ram0", "u_residue_ram1"]
+# macro plans: the rows against the north and south core edges, the memories stacked upright
+# between them with their pins west, the pair either side of the APB window, and how far below
+# the north edge a north memory may stand (in um: half an M4 pitch, where the core's rows put the
+# flush position off the mirrored pins' tracks)
+PLANS = {
+    "release": {
+        "north": ["u_raw_heat_ram0", "u_raw_heat_ram1", "u_shaped_heat_ram0", "u_shaped_heat_ram1",
+                  "u_gain_ram0", "u_gain_ram1"],
+        "south": ["u_zone_row_ram", "u_window_ram0", "u_window_ram1", "u_history_ram0", "u_history_ram1",
+                  "u_residue_ram0", "u_residue_ram1"],
+        "middle": [],
+        "apb": ("u_shaped_heat_ram1", "u_gain_ram0"),
+        "north_drop": 0.0,
+        "utilization": "outline",
+    },
+    "compact": {
+        "north": ["u_raw_heat_ram0", "u_raw_heat_ram1", "u_gain_ram0", "u_gain_ram1"],
+        "south": ["u_shaped_heat_ram0", "u_shaped_heat_ram1", "u_history_ram0", "u_history_ram1",
+                  "u_residue_ram0", "u_residue_ram1"],
+        "middle": ["u_zone_row_ram", "u_window_ram0", "u_window_ram1"],
+        "apb": ("u_raw_heat_ram1", "u_gain_ram0"),
+        "north_drop": 0.024,
+        "utilization": "target",
+    },
+}
 MACRO_MASTER = {
     "u_zone_row_ram": "fakeram7_64x28", "u_window_ram0": "fakeram7_64x28",
     "u_window_ram1": "fakeram7_64x28",
@@ -273,6 +294,13 @@ class Report:
 
 def check(arguments):
     settings = read_settings(arguments.settings)
+    for setting in arguments.set or []:
+        name, _, value = setting.partition("=")
+        if name not in SETTINGS or not value:
+            raise ParseError(f"--set {setting}: not NAME=VALUE for one of {', '.join(SETTINGS)}")
+        settings[name] = value
+    plan = PLANS[arguments.plan]
+    NORTH_ROW, SOUTH_ROW, MIDDLE = plan["north"], plan["south"], plan["middle"]
     macros, layers, grid = read_lef(arguments.lef)
     placed = read_def(arguments.placed, want_nets=True)
     scan = read_def(arguments.scan, want_nets=False)
@@ -319,8 +347,16 @@ def check(arguments):
     sizes = (f"{utilization:.2f} % = ({cell_area:.1f} um2 cells + {macro_area:.1f} um2 macros) / "
              f"{core_area:.1f} um2 core ({core_width:.3f} x {core_height:.3f} um)")
 
-    # a given outline must be met exactly, and its netlist may fill it up to the target
-    if arguments.outline:
+    # a given outline must be met exactly, and its netlist may fill it up to the target; an outline
+    # derived for the plan must also hold the target
+    if arguments.outline and plan["utilization"] == "target":
+        rows, sites = arguments.outline
+        row_count = len({row[2] for row in placed["rows"]})
+        site_count = round((core[2] - core[0]) / site_width)
+        report.rule("outline", row_count == rows and site_count == sites,
+                    f"{row_count} rows of {site_count} sites, given {rows} of {sites}")
+        report.rule("utilization", abs(utilization - target) <= 1.0, f"{sizes}, target {target:g} % +- 1")
+    elif arguments.outline:
         rows, sites = arguments.outline
         row_count = len({row[2] for row in placed["rows"]})
         site_count = round((core[2] - core[0]) / site_width)
@@ -361,13 +397,20 @@ def check(arguments):
         raise ParseError("the placed DEF has no horizontal M4 tracks")
     track_start, track_step = m4_tracks[0]
     grid_units = round(grid * units)
+    north_drop = round(plan["north_drop"] * micron)
     for wrapper, (name, component) in sorted(found.items()):
         box = boxes[wrapper]
-        row = "north" if wrapper in NORTH_ROW else "south"
-        flush = box[3] == core[3] if row == "north" else box[1] == core[1]
-        report.rule(f"flush {wrapper}", flush and component["status"] in ("FIXED", "FIRM"),
-                    f"{row} row, box {box[1] / micron:.3f} to {box[3] / micron:.3f} um against the core's "
-                    f"{core[1] / micron:.3f} to {core[3] / micron:.3f} um, {component['status']}")
+        if wrapper in MIDDLE:
+            report.rule(f"placed {wrapper}", component["status"] in ("FIXED", "FIRM"),
+                        f"between the rows, {component['status']}")
+        else:
+            row = "north" if wrapper in NORTH_ROW else "south"
+            flush = core[3] - north_drop <= box[3] <= core[3] if row == "north" else box[1] == core[1]
+            report.rule(f"flush {wrapper}", flush and component["status"] in ("FIXED", "FIRM"),
+                        f"{row} row, box {box[1] / micron:.3f} to {box[3] / micron:.3f} um against the core's "
+                        f"{core[1] / micron:.3f} to {core[3] / micron:.3f} um"
+                        + (f" (at most {plan['north_drop']:g} um below)" if north_drop and row == "north" else "")
+                        + f", {component['status']}")
         master = macros[component["master"]]
         width, height = master["size"]
         off_track = []
@@ -393,8 +436,8 @@ def check(arguments):
         orient = component["orient"]
         master = macros[component["master"]]
         width, height = master["size"]
-        row = "north" if wrapper in NORTH_ROW else "south"
-        allowed = ("FS", "S") if row == "north" else ("N", "FN")
+        row = "north" if wrapper in NORTH_ROW else "middle" if wrapper in MIDDLE else "south"
+        allowed = ("FS", "S") if row == "north" else ("N",) if row == "middle" else ("N", "FN")
         if orient not in allowed:
             report.rule(f"orientation {wrapper}", False, f"{orient}, the {row} row takes {' or '.join(allowed)}")
             continue
@@ -413,6 +456,10 @@ def check(arguments):
         facing = "south" if row == "north" else "north"
         side = sides.pop() if len(sides) == 1 else "both"
         pin_side[wrapper] = side
+        if row == "middle":
+            report.rule(f"orientation {wrapper}", side == "west",
+                        f"{orient}, signal pins on the {side} edge, the logic lies west")
+            continue
         report.rule(f"orientation {wrapper}", control_end == facing and side != "both",
                     f"{orient}, signal pins on the {side} edge, control pins at the {control_end} end, "
                     f"the logic lies {facing}")
@@ -453,6 +500,22 @@ def check(arguments):
                             f"{gap:.3f} um between the rows, at least {stack_gap:g} um "
                             f"(the halos and {settings['MACRO_STACK_ROWS']} rows)")
 
+    # memories between the rows: rows of cells to the west, the halos clear of every other memory
+    for wrapper in MIDDLE:
+        if wrapper not in boxes:
+            continue
+        box = boxes[wrapper]
+        gap = (box[0] - core[0]) / micron
+        limit = channel + halo if pin_side.get(wrapper) == "west" else channel
+        report.rule(f"channel core-{wrapper}", gap >= limit - 1e-9,
+                    f"{gap:.3f} um from the west core edge, at least {limit:g} um")
+        for other, other_box in sorted(boxes.items()):
+            if other == wrapper or min(box[2], other_box[2]) <= max(box[0], other_box[0]):
+                continue
+            gap = max(other_box[1] - box[3], box[1] - other_box[3]) / micron
+            report.rule(f"channel {wrapper}-{other}", gap >= 2 * halo - 1e-9,
+                        f"{gap:.3f} um apart in y, at least {2 * halo:g} um (the halos)")
+
     # keep-outs
     halo_units = round(halo * micron)
     for wrapper, (name, component) in sorted(found.items()):
@@ -483,12 +546,13 @@ def check(arguments):
 
     # ports
     apb_west = apb_east = None
-    if "u_shaped_heat_ram1" in boxes and "u_gain_ram0" in boxes:
-        apb_west = boxes["u_shaped_heat_ram1"][2]
-        apb_east = boxes["u_gain_ram0"][0]
+    apb_west_macro, apb_east_macro = plan["apb"]
+    if apb_west_macro in boxes and apb_east_macro in boxes:
+        apb_west = boxes[apb_west_macro][2]
+        apb_east = boxes[apb_east_macro][0]
         window = (apb_east - apb_west) / micron
         report.rule("APB window", window >= float(settings["APB_WINDOW"]),
-                    f"{window:.3f} um between u_shaped_heat_ram1 and u_gain_ram0, "
+                    f"{window:.3f} um between {apb_west_macro} and {apb_east_macro}, "
                     f"at least {settings['APB_WINDOW']} um")
     wrong_side = []
     outside_window = []
@@ -665,6 +729,10 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="technology LEF first, then cells and macros")
     parser.add_argument("--outline", type=int, nargs=2, metavar=("ROWS", "SITES"),
                         help="core given in rows and sites, in place of the utilization target")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="release",
+                        help="macro plan: release 1.0's two rows, or the compact derivative's columns")
+    parser.add_argument("--set", action="append", metavar="NAME=VALUE",
+                        help="a setting in place of the make file's, such as the derivative's utilization")
     arguments = parser.parse_args()
     try:
         arguments.site_text = "".join(open(path).read() for path in arguments.lef)
