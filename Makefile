@@ -32,6 +32,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 -include flow/layout.mk
 -include flow/fast.mk
+-include flow/compact.mk
 -include signoff/own_checks.mk
 
 synth: $(SYNTH_NETLIST)

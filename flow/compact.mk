@@ -1,0 +1,42 @@
+# compact derivative: the ECO revision's sources at the 1.0 GHz targets of release 1.0, laid out
+# anew in an outline 20 % smaller (the compact derivative's plan), each stage in folders of its own
+COMPACT_CONFIG := signoff/quire_irc_compact.toml
+COMPACT_LAYOUT_DIR := build/layout_compact
+COMPACT_SETTINGS := VARIANT=eco SYNTH_NETLIST=build/compact/synth/$(DESIGN_NAME).v NETLIST=build/compact/synth/$(DESIGN_NAME).v \
+  LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) VIEWS_DIR=build/views_compact SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+  EARLY_DIR=build/signoff_early_compact CORE_UTILIZATION=66.5 CORE_ROWS=480 CORE_SITES=3643 \
+  MACRO_SCRIPT=flow/macros_compact.tcl MACRO_COLUMN_GAPS='16.2 18.1 6.1 6.1' FLOORPLAN_PLAN=compact \
+  PIN_PLACEMENT=flow/pins_compact.tcl PIN_ORDER=flow/pins_release_1_0.tcl
+
+.PHONY: compact compact-place compact-early compact-floorplan-bad
+
+compact: eco-source
+	$(MAKE) $(COMPACT_SETTINGS) synth finish gds views
+
+compact-place: eco-source
+	$(MAKE) $(COMPACT_SETTINGS) synth place check-floorplan check-floorplan-bad compact-floorplan-bad
+
+# the derivative's own rules, each on a bad input that must fail it: the die of the 484-row
+# outline breaks the aspect, release 1.0's utilization target is not this outline's, and a zone
+# memory between the heat pairs turned to face east breaks its orientation
+COMPACT_CASES := $(COMPACT_LAYOUT_DIR)/cases
+
+compact-floorplan-bad: $(LAYOUT_DIR)/6_place.def
+	mkdir -p $(COMPACT_CASES)
+	sed -E -f tests/cases/compact_die_484_rows.sed $< > $(COMPACT_CASES)/die_484_rows.def
+	! cmp -s $< $(COMPACT_CASES)/die_484_rows.def
+	$(CHECK_FLOORPLAN) --placed $(COMPACT_CASES)/die_484_rows.def > $(COMPACT_CASES)/die_484_rows.txt \
+	  && status=0 || status=$$?; test $$status -eq 1
+	grep -x 'FAIL aspect: die 199.422 x 135.000 um, 1.4772 against 1.5 +- 1 %' $(COMPACT_CASES)/die_484_rows.txt
+	$(CHECK_FLOORPLAN) --set CORE_UTILIZATION=53 --placed $< > $(COMPACT_CASES)/utilization_53.txt \
+	  && status=0 || status=$$?; test $$status -eq 1
+	grep -E '^FAIL utilization: 66\.[0-9]+ % = .*, target 53 % \+- 1$$' $(COMPACT_CASES)/utilization_53.txt
+	sed -E -f tests/cases/window_ram_pins_east.sed $< > $(COMPACT_CASES)/window_ram_pins_east.def
+	! cmp -s $< $(COMPACT_CASES)/window_ram_pins_east.def
+	$(CHECK_FLOORPLAN) --placed $(COMPACT_CASES)/window_ram_pins_east.def > $(COMPACT_CASES)/window_ram_pins_east.txt \
+	  && status=0 || status=$$?; test $$status -eq 1
+	grep -x 'FAIL orientation u_window_ram1: FN, the middle row takes N' \
+	  $(COMPACT_CASES)/window_ram_pins_east.txt
+
+compact-early: compact-place
+	$(MAKE) $(COMPACT_SETTINGS) early
