@@ -161,6 +161,7 @@ fast-signoff:
 # both ends, since a slow run is otherwise hard to explain
 CI_BENCH_LOG := build/ci_bench.log
 CI_FAST_LOG := build/ci_fast.log
+CI_COMPACT_LOG := build/ci_compact.log
 CI_BENCH_JOBS ?= 15
 ci_machine = echo "ci: $(1): $$(nproc) cores, load $$(cut -d' ' -f1-3 /proc/loadavg), $$(head -1 /proc/stat)"
 
@@ -170,13 +171,15 @@ ci:
 	$(MAKE) eco-source
 	$(MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_JOBS) > $(CI_BENCH_LOG) 2>&1 & bench=$$!; \
 	  nice -n 10 $(MAKE) fast-early fast-bench > $(CI_FAST_LOG) 2>&1 & fast=$$!; \
+	  nice -n 15 $(MAKE) compact-early compact-lock > $(CI_COMPACT_LOG) 2>&1 & compact=$$!; \
 	  layout=0; nice -n 10 $(MAKE) ci-layout || layout=$$?; \
 	  grade=0; wait $$fast || grade=$$?; \
+	  derivative=0; wait $$compact || derivative=$$?; \
 	  function=0; wait $$bench || function=$$?; \
-	  cat $(CI_FAST_LOG) $(CI_BENCH_LOG); \
+	  cat $(CI_FAST_LOG) $(CI_COMPACT_LOG) $(CI_BENCH_LOG); \
 	  $(call ci_machine,end); \
-	  echo "ci: function checks exit $$function, layout checks exit $$layout, 1.2 GHz grade exit $$grade"; \
-	  test $$function -eq 0 -a $$layout -eq 0 -a $$grade -eq 0
+	  echo "ci: function checks exit $$function, layout checks exit $$layout, 1.2 GHz grade exit $$grade, compact derivative exit $$derivative"; \
+	  test $$function -eq 0 -a $$layout -eq 0 -a $$grade -eq 0 -a $$derivative -eq 0
 
 ci-layout:
 	$(MAKE) eco-bench

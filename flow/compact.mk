@@ -8,7 +8,7 @@ COMPACT_SETTINGS := VARIANT=eco SYNTH_NETLIST=build/compact/synth/$(DESIGN_NAME)
   MACRO_SCRIPT=flow/macros_compact.tcl MACRO_COLUMN_GAPS='16.2 18.1 6.1 6.1' FLOORPLAN_PLAN=compact \
   PIN_PLACEMENT=flow/pins_compact.tcl PIN_ORDER=flow/pins_release_1_0.tcl
 
-.PHONY: compact compact-place compact-early compact-floorplan-bad
+.PHONY: compact compact-place compact-early compact-lock compact-floorplan-bad
 
 compact: eco-source
 	$(MAKE) $(COMPACT_SETTINGS) synth finish gds views
@@ -40,3 +40,37 @@ compact-floorplan-bad: $(LAYOUT_DIR)/6_place.def
 
 compact-early: compact-place
 	$(MAKE) $(COMPACT_SETTINGS) early
+
+# the sign-off command's lock and design checks on the derivative's configuration; its bench is the
+# ECO revision's, which the ECO lane runs
+compact-lock: eco-source
+	signoff run $(COMPACT_CONFIG) -j 2 --only lock,design --out build/signoff_compact_lock
+
+# the derivative from this checkout: release 1.0's base layout first, whose pin order the
+# derivative keeps, then the derivative to GDS and views, the proof of its routed netlist, its
+# sign-off run on every core, its floorplan and scan rules and its own checks, each with its bad
+# cases
+COMPACT_SIGNOFF_DIR ?= build/signoff_compact
+COMPACT_SIGNOFF_JOBS ?= 15
+COMPACT_OWN_DIR := build/own_checks_compact
+
+.PHONY: compact-signoff compact-own
+
+compact-signoff:
+	$(MAKE) synth
+	$(MAKE) finish
+	$(MAKE) compact
+	$(MAKE) $(COMPACT_SETTINGS) equiv EQUIV_NETLIST=$(COMPACT_LAYOUT_DIR)/final.v EQUIV_NAME=compact_final
+	mkdir -p $(COMPACT_SIGNOFF_DIR)
+	status=0; signoff run $(COMPACT_CONFIG) -j $(COMPACT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_DIR) \
+	  > $(COMPACT_SIGNOFF_DIR).log 2>&1 || status=$$?; echo $$status > $(COMPACT_SIGNOFF_DIR).rc
+	cat $(COMPACT_SIGNOFF_DIR).log
+	$(MAKE) compact-own
+	test "$$(cat $(COMPACT_SIGNOFF_DIR).rc)" = 0
+
+# own checks of the routed derivative, with their bad cases and the proof's
+compact-own:
+	$(MAKE) $(COMPACT_SETTINGS) check-floorplan check-floorplan-bad compact-floorplan-bad
+	$(MAKE) $(COMPACT_SETTINGS) OWN_DIR=$(COMPACT_OWN_DIR) own-checks
+	$(MAKE) $(COMPACT_SETTINGS) OWN_DIR=$(COMPACT_OWN_DIR) own-checks-bad
+	$(MAKE) $(COMPACT_SETTINGS) equiv-bad EQUIV_NETLIST=$(COMPACT_LAYOUT_DIR)/final.v EQUIV_NAME=compact_final
