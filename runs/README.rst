@@ -39,6 +39,10 @@ try-1.1  working tree 65, 833 ps bench and faults n/a       n/a       n/a       
 rec-1.1  a6a89eb      65, 833 ps record, stopped  n/a       n/a       n/a       n/a        n/a   n/a           release_1_1.rst
 rel-1.1  a6a89eb      65, 833 ps release, grade   +29.0     0         +7.9      n/a        0     7,460         release_1_1.rst
 ci-13    1ed8f16      65, 833 ps CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
+comp-1   working tree 65         routing          +20.2     0         +10.0     0 (GR)     0     n/a           compact.rst
+comp-2   working tree 65         GDS              +31.6     0         +9.1      0 (GR)     0     n/a           compact.rst
+comp-3   bca11e0      65         partial sign-off +47.1     0         +9.3      1 tr. (GR) 0     7,486         compact.rst
+rebuild2 bca11e0      65, 833 ps 1.0, 1.1 layouts n/a       n/a       n/a       n/a        n/a   n/a           compact.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -108,3 +112,10 @@ once the second full pass had started, so it has no verdict and no record of
 its own. Its slack is the layout flow's own report after fill. ir-2 repeated
 the power and IR checks of the second pass's layout with each bump fed at
 five points over its pad; its figures are in the second pass's record.
+
+The comp rows are the compact derivative at 1.0 GHz in its smaller outline,
+and rebuild2 is ``make synth finish eco fast`` in a clean clone after the
+derivative's flow changes, whose three final DEFs equal releases 1.0's and
+1.1's byte for byte (``compact.rst``). The slack of comp-1 and comp-2 is the
+layout tool's after extraction, and that of comp-3 the sign-off command's
+from a partial run.
