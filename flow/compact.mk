@@ -5,7 +5,7 @@ COMPACT_LAYOUT_DIR := build/layout_compact
 COMPACT_SETTINGS := VARIANT=eco SYNTH_NETLIST=build/compact/synth/$(DESIGN_NAME).v NETLIST=build/compact/synth/$(DESIGN_NAME).v \
   LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) VIEWS_DIR=build/views_compact SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   EARLY_DIR=build/signoff_early_compact CORE_UTILIZATION=66.5 CORE_ROWS=480 CORE_SITES=3643 \
-  MACRO_SCRIPT=flow/macros_compact.tcl MACRO_COLUMN_GAPS='16.2 18.1 6.1 6.1' FLOORPLAN_PLAN=compact \
+  MACRO_PLACEMENT_TCL=flow/macros_compact.tcl MACRO_COLUMN_GAPS='16.2 18.1 6.1 6.1' FLOORPLAN_PLAN=compact \
   PIN_PLACEMENT=flow/pins_compact.tcl PIN_ORDER=flow/pins_release_1_0.tcl
 
 .PHONY: compact compact-place compact-early compact-lock compact-floorplan-bad
@@ -17,8 +17,9 @@ compact-place: eco-source
 	$(MAKE) $(COMPACT_SETTINGS) synth place check-floorplan check-floorplan-bad compact-floorplan-bad
 
 # the derivative's own rules, each on a bad input that must fail it: the die of the 484-row
-# outline breaks the aspect, release 1.0's utilization target is not this outline's, and a zone
-# memory between the heat pairs turned to face east breaks its orientation
+# outline breaks the aspect, release 1.0's utilization target is not this outline's, a zone
+# memory between the heat pairs turned to face east breaks its orientation, and the gain pair
+# moved 3 um west brings its halos onto the history pair's
 COMPACT_CASES := $(COMPACT_LAYOUT_DIR)/cases
 
 compact-floorplan-bad: $(LAYOUT_DIR)/6_place.def
@@ -37,8 +38,15 @@ compact-floorplan-bad: $(LAYOUT_DIR)/6_place.def
 	  && status=0 || status=$$?; test $$status -eq 1
 	grep -x 'FAIL orientation u_window_ram1: FN, the middle row takes N' \
 	  $(COMPACT_CASES)/window_ram_pins_east.txt
+	sed -E -f tests/cases/gain_pair_west.sed $< > $(COMPACT_CASES)/gain_pair_west.def
+	test "$$(diff $< $(COMPACT_CASES)/gain_pair_west.def | grep -c '^>')" -eq 2
+	$(CHECK_FLOORPLAN) --placed $(COMPACT_CASES)/gain_pair_west.def > $(COMPACT_CASES)/gain_pair_west.txt \
+	  && status=0 || status=$$?; test $$status -eq 1
+	grep -E '^FAIL halos apart: [0-9]+ pairs of memories not back to back, [0-9]+ with halos that meet, such as u_gain_ram0-u_history_ram1 \(3\.088 um in x, 3\.576 um in y\)$$' \
+	  $(COMPACT_CASES)/gain_pair_west.txt
 
 compact-early: compact-place
+	$(MAKE) $(COMPACT_SETTINGS) equiv EQUIV_NETLIST=$(COMPACT_LAYOUT_DIR)/6_place.v EQUIV_NAME=ci_compact
 	$(MAKE) $(COMPACT_SETTINGS) early
 
 # the sign-off command's lock and design checks on the derivative's configuration; its bench is the

@@ -75,7 +75,7 @@ puts [format "outline: utilization %.2f %%, die aspect %.4f" \
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-source $::env(MACRO_SCRIPT)
+source $::env(MACRO_PLACEMENT_TCL)
 
 # taps cut the rows around the macros at the halo
 tapcell -distance $::env(TAP_DISTANCE) \

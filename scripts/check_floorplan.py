@@ -516,8 +516,26 @@ def check(arguments):
             report.rule(f"channel {wrapper}-{other}", gap >= 2 * halo - 1e-9,
                         f"{gap:.3f} um apart in y, at least {2 * halo:g} um (the halos)")
 
-    # keep-outs
+    # memories that do not stand back to back keep their halos apart
     halo_units = round(halo * micron)
+    touching = []
+    pairs = 0
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            x_gap = max(b[0] - a[2], a[0] - b[2])
+            y_gap = max(b[1] - a[3], a[1] - b[3])
+            if x_gap == 0 and y_gap < 0:
+                continue
+            pairs += 1
+            if x_gap < 2 * halo_units and y_gap < 2 * halo_units:
+                touching.append(f"{first}-{second} ({x_gap / micron:.3f} um in x, {y_gap / micron:.3f} um in y)")
+    report.rule("halos apart", not touching,
+                f"{pairs} pairs of memories not back to back, {len(touching)} with halos that meet" +
+                (f", such as {touching[0]}" if touching else ""))
+
+    # keep-outs
     for wrapper, (name, component) in sorted(found.items()):
         given = component["halo"]
         report.rule(f"halo {wrapper}", given is not None and min(given) >= halo_units,
