@@ -38,15 +38,24 @@ The layout takes four settings that release 1.0 leaves at their defaults:
 
 * ``CORE_ROWS`` and ``CORE_SITES``, 480 rows of 3,643 sites (section
   Outline);
-* ``MACRO_SCRIPT``, ``flow/macros_compact.tcl``, with ``MACRO_COLUMN_GAPS``
-  the channel west of each macro column (section Channels and halos);
+* ``MACRO_PLACEMENT_TCL``, ``flow/macros_compact.tcl``, with ``MACRO_COLUMN_GAPS``
+  the channel west of each macro column (section Channels and halos); the
+  flow's own name for a macro placement script is kept;
 * ``PIN_PLACEMENT``, ``flow/pins_compact.tcl``, with ``PIN_ORDER`` the pin
   list of release 1.0 whose order it keeps (section Pin plan);
 * ``FLOORPLAN_PLAN=compact``, the rules of this plan in the floorplan check,
   with the derivative's utilization target of 66.5%.
 
-Every other layout setting is release 1.0's, the dither unit's padding of 2
-sites included. Release 1.0's macro script, pin script and floorplan rules
+Every other layout setting is release 1.0's, among them the global placement
+density of 0.60 and the dither unit's padding of 2 sites. The padding keeps
+free sites beside the diffusion loop, where release 1.0 took its functional
+ECO as a scripted stage, so that the derivative can take one the same way.
+It costs nothing measurable here: the loop closes with 96.1 ps to spare at SS
+in comp-3, and the east band that holds the dither unit is the least dense
+region of the core (section Placement density). The rows and sites stay
+settings of their own, as in release 1.1, because the flow's die and core
+areas are coordinates, which would hide the rounding to whole rows and
+sites. Release 1.0's macro script, pin script and floorplan rules
 are the defaults and do not change, and releases 1.0 and 1.1 are rebuilt from
 a clean checkout after these changes to show that their final DEFs keep
 their MD5 sums.
@@ -80,7 +89,8 @@ the largest whole number of sites within it, 3,643 (196.722 um):
      - 1.4935
      - 1.5012
    * - Starting utilization
-     - 52.76% (base netlist)
+     - 52.76% (base netlist, 6,821.0 um2 at scan size, by release 1.0's
+       floorplan log)
      - 66.49% (ECO netlist, 16,952.1 um2 in 25,495.2 um2)
 
 Release 1.0 rounds its rows to 8n + 4, so that the north macros, mirrored,
@@ -110,7 +120,7 @@ order of the data flow:
    * - Column
      - Memories
      - Place
-     - Logic beside it
+     - Logic meant beside it
    * - heat, 18.360
      - raw heat pair against the north edge; shaped heat pair against the
        south edge; zone row and the two window memories upright between
@@ -141,7 +151,19 @@ face the rows under the gain pair, and the gain pair's west pins face the
 rows above the history pair. The residue line buffer stands beside the
 dither unit, and the output registers sit in the east channel at their pins.
 The zone memories face the input and zone statistics in the west channel,
-where the pixel inputs enter. Every memory is found by its wrapper's
+where the pixel inputs enter. The two window memories serve pass 5 of the map
+sequencer only, and they face west as well, so that the three stand as one
+upright stack with one pin edge; pass 5's window logic is then placed in the
+west channel beside them (section Placement density), and in comp-3 no path
+to or from them comes within 300 ps of failing at SS.
+
+The zone memories are the only macros that do not stand on a core edge,
+where the Quire-IRC specification, section Floorplan and clocking, puts every
+macro flush with the north or south edge so that no short rows are left
+beside them. Here the rows between them and beside them run on, west into the
+west channel and east into the heat column's free rows, so none is short.
+Their halos stay apart (0.8 um between a zone memory's halo and the next),
+and the sign-off placement check finds every cell on a tapped row. Every memory is found by its wrapper's
 instance name and master, as in release 1.0's script; the columns, their
 edges and their order are data at the top of the script.
 
@@ -151,6 +173,75 @@ the logic; pairs on the south edge are R0 and MY; the zone memories are R0
 with their pins west. Each pair keeps its two memories back to back with the
 pins outward, so that their own read data leave on their own edge; their
 shared address and write data cross the pair, on M6 (section Routing demand).
+
+Placement density
+-----------------
+
+The placer is not bounded by region. Global placement spreads the cells to
+the flow's target density of 0.60 over the free rows, which on this outline
+are 13,551 um2 outside the macros and their halos, so the units spill from
+the columns they were meant for into their neighbours. The table gives the
+free area of each open region and the placed density in it, from comp-3's
+placed DEF (cells at their placed size, taps left out) and its final DEF
+(with the tree, repair and hold buffers).
+
+.. list-table:: Open regions and their placed density, comp-3
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Free (um2)
+     - Placed
+     - Final
+     - Largest units placed there
+   * - West channel
+     - x 2.2 to 16.4, full height
+     - 1,812
+     - 50.6%
+     - 54.5%
+     - map sequencer, heat table, zone statistics
+   * - Heat column, between the pairs
+     - x 16.4 to 53.8, y 46.2 to 87.7
+     - 990
+     - 52.0%
+     - 53.7%
+     - map sequencer
+   * - Heat column to history pair
+     - x 53.8 to 67.9, y 2.2 to 88.2
+     - 1,204
+     - 52.6%
+     - 55.8%
+     - map sequencer, configuration shadows
+   * - Above the history pair
+     - x 53.8 to 107.4, y 88.2 to 131.8
+     - 2,326
+     - 57.5%
+     - 60.0%
+     - configuration shadows, register file
+   * - Under the gain pair
+     - x 105.3 to 146.9, y 2.2 to 87.7
+     - 3,553
+     - 52.6%
+     - 55.6%
+     - register file, configuration shadows, map sequencer
+   * - Above the residue pair
+     - x 144.8 to 198.9, y 88.2 to 131.8
+     - 2,344
+     - 53.1%
+     - 56.0%
+     - gain interpolation, gain apply, luma
+   * - East channel
+     - x 184.4 to 198.9, y 2.2 to 88.2
+     - 1,238
+     - 45.8%
+     - 49.3%
+     - dither, gain interpolation, output
+
+The register file and its shadows, about 2,300 um2 at scan size, would fill
+the rows above the history pair alone; the placer puts about half of them
+under the gain pair. No 10 um bin of free rows holds more than 62% of cells
+after placement or 74% after the final stage, the densest at the history
+pair's east pin edge and beside the gain pair.
 
 Channels and halos
 ------------------
@@ -185,9 +276,20 @@ outside the halo (16 um from the core edge), one with pins on both sides
      - 16.510
      - residue pair's east pins; the pixel output pins
 
-The width left after the four columns (133.76 um) and the three channels
-that pins face (50.8 um at least) is 12.2 um. It is split evenly between the
-two channels where the pins do not face each other. The APB window on the
+The rules leave at least 196.722 - 133.76 - 16 - 18 - 16 = 12.96 um for the
+two channels where the pins do not face each other. With the three pin-facing
+channels rounded up to whole sites and the columns on the site grid, 12.18 um
+are left, split evenly.
+
+Those two channels depart from the specification's rule that channels
+between pairs are at least 14 um wide (section Floorplan and clocking). The
+rule gives the rows in a channel their taps and the pin buffers room. Here the
+memories on either side stand on opposite edges, their halos do not meet, and
+the rows beside them run on into the rows under the gain pair and above the
+history and residue pairs, so no row is short and no pin edge faces the
+channel. The floorplan check holds the 14 um rule wherever pins face a
+channel, and holds every two memories that do not stand back to back to
+halos that do not meet; its bad case moves the gain pair 3 um west. The APB window on the
 north edge, between the raw heat and the gain pairs, is 57.6 um wide.
 
 Pin plan
@@ -212,7 +314,11 @@ sign-off configuration holds as a frozen item (``pin_order``) against release
   release 1.0's order again.
 
 The script stops if the list does not hold every signal port, if two pins
-come closer than 0.096 um or if a group leaves its edge.
+come closer than 0.096 um or if a group leaves its edge. Scaling only the
+first pin of each group can bring two groups together, when the gap between
+them is less than about an eighth of the first group's length plus 0.1 um; in
+release 1.0's list the tightest case, the sub-groups of pixel lane 0 on the
+west edge, keeps 0.97 um, and no pin comes closer than 0.096 um.
 
 Power grid and bumps
 --------------------
@@ -232,14 +338,31 @@ edge (131.76 um), so the north row feeds four points on each of its two
 straps, not five. ``scripts/bump_sources.py --die-width 201.042 --core-top
 131.76`` prints the list in the sign-off configuration.
 
-Release 1.0 measured a worst static drop of 1.43% of 0.63 V on VDD at 35.5 mW.
-The derivative draws the same power, the same function at the same clock,
-from 12 VDD bumps instead of 15, so each bump carries about 1.25 times the
-current, and the east band beyond the last VDD column (164.16 um) is 37 um
-wide, where release 1.0's widest was 25 um; that band holds the dither unit
-and the output. The estimate is 1.25 x 1.43%, about 1.8% on VDD, with the
-worst point in the east band, against 3%. The sign-off power and IR checks
-measure both on the workload.
+The array is kept, not derived anew, because it is the package's: each
+rail's bumps on a 50 um pitch, each pad centred on a strap of the other rail.
+Over a 201 um die any phase of such an array leaves a band of about 38 um
+beyond the last column of one rail, so only a finer pitch or a staggered
+array would shorten it, and both change the package's rule.
+
+Release 1.0's sign-off analysis read 10.0 mV on VDD (1.43% of 0.7 V) and
+7.1 mV on VSS (1.01%) at 35.5 mW, with the pads modelled, and 13.5 mV and
+8.0 mV from one point a bump. Its worst VDD point was at the window memory in
+the south row. The derivative draws the same power from a core 79.5% as
+large, so the mean current density rises by 1.25 and each VDD bump carries
+about 1.25 times release 1.0's current (15 VDD bumps become 12). The worst
+VDD point moves to the east band beyond the last VDD column (x = 164.16 um),
+34.7 um wide, over the residue pair's east memory (4.3 mA), the dither unit
+and the output. By the specification's mesh formula with a feed radius of
+about 35 um in place of 28, the M8 and M9 share of the drop about doubles,
+and the shares below scale with the current density. Calibrated with release
+1.0's ratio of measured to estimated drop, that gives about 14 mV (2.0%) on
+VDD with the pads and about 20 mV (2.9%) from one point a bump, against
+21 mV. On VSS, release 1.0 already had a band of 35 um beyond its last column
+(x = 189.16 um) over the same east logic and read 7.1 mV there; at 1.25 times
+the density the derivative's VSS is about 9 mV (1.3%), its west band
+(37 um to the first VSS column at 39.16 um) holding the lighter input logic.
+The sign-off power and IR checks measure both rails on the workload with the
+pads modelled.
 
 Clock entry and insertion
 -------------------------
@@ -249,7 +372,8 @@ PLL. The tree builder keeps its settings (LVT buffers, a 30 ps skew bound,
 one gate at each SRAM's clock pin). The farthest sinks, the gain
 interpolation and dither registers in the north-east, are about 195 + 130 =
 325 um from the pin (Manhattan), against about 365 um in release 1.0, so the
-tree is expected no deeper than release 1.0's, whose insertion was 304.2 ps
+tree is expected no deeper than release 1.0's (an estimate by distance),
+whose insertion was 304.2 ps
 at SS with derates in the ECO layout (limit 350 ps) with 30.9 ps of skew
 (limit 80 ps). pclk enters at the north edge in the APB window, above the
 register file it clocks.
@@ -262,26 +386,37 @@ layout keeps) used 573,508 of 3,906,993 tracks' resource (14.7%) with
 421,457 um of wire: M2 10.8%, M3 15.9%, M4
 21.8%, M5 7.7%, M6 26.1%, M7 8.5%, no overflow; two earlier full passes at the
 same 53% (5334db3 and 9ee6e21) left 4 and 6 tracks of overflow that detailed
-routing resolved. The derivative's resource is that of its core, 79.5% of
-release 1.0's. Its wires between neighbouring cells shorten with the
-outline, but the macros take a larger share of the core and the wires
-around them detour, so the demand is taken as release 1.0's: 14.7% / 0.795
-= 18.5% in all, about 33% on M6 and 27% on M4, with no layer above 40%.
+routing resolved. The memories block M1 to M4, so the
+derivative's resource on M2 to M4 is that of its free area, 15,400 against
+21,965 um2 (0.701 of release 1.0's), and on M5 to M7 that of its core
+(0.795). Its wires between neighbouring cells shorten with the outline, but
+the macros take 39.6% of the core against 31.5% and the wires around them
+detour, so the demand is taken as release 1.0's: 15.4% on M2, 22.7% on M3,
+31.1% on M4, 9.7% on M5, 32.9% on M6 and 10.6% on M7, about 20% in all, with
+no layer above 40%.
 
 Congestion will be worst on M6 over the 84 um pairs and at their pin edges.
 The memories block M1 to M4, M5 over them carries the memories' own straps at
-2.16 um, so every east-west wire across a pair, the pair's shared address and
-write data among them, crosses on M6, and it comes down to the pins at the
-pair's edges between the rows that already hold the read data. The plan does
-four things about it: no 84 um pair shares its x range with another memory,
+2.16 um, so every east-west wire across a pair crosses on M6 and comes down
+to the pins at the pair's edges. The shared address and write data of a pair
+cross it, and so do the far memory's read data where its logic lies on the
+near side: for the history pair, whose logic lies west and north of it, that
+is up to 267 nets of its east memory. A cut over the middle of the history
+pair crosses 84 um of M6, about 1,130 tracks after the M6 straps and 850
+after the layer adjustment, and about 450 nets (those 267, the two pixel
+lanes and the register file's outputs toward the east), a little over half,
+most of them coming down within a few um of the east pin edge. The plan does
+three things about it: no 84 um pair shares its x range with another memory,
 so every column has rows above or below it where crossings can come down;
 the pins of neighbouring columns face rows, not each other (section
-Channels and halos); the two channels between the history, gain and residue
-columns, which no pins face, take the width left over rather than the
-pin-facing ones; and global routing keeps release 1.0's layer adjustment
-(0.25) and stops before detailed routing if setup misses by more than 30 ps.
-Each floorplan is judged on its placement and global route: the congestion
-report, the worst paths and the layout picture.
+Channels and halos); and the width left over goes to the pin-facing
+channels' minimum first. None of these acts at the pin edge itself, and
+comp-3's one remaining track of global-route overflow lies there (section
+Trials). A partial blockage along that edge, which would keep the hold
+buffers of the write data off it, was not tried. Global routing keeps
+release 1.0's layer adjustment (0.25), and each floorplan is judged on its
+placement and global route: the congestion report, the worst paths and the
+layout picture.
 
 Timing budget
 -------------
@@ -290,27 +425,72 @@ The budget is release 1.0's (the Quire-IRC implementation plan, section
 Timing budget): 1,000 ps less 30 ps of uncertainty, about 70 ps of flop
 overhead, the 30 ps skew bound and about 10 ps of derate below the common
 point leave 860 ps for logic and wires at SS. Port budgets count from the
-mean clock arrival and do not change. The smaller outline shortens the wires
-between units; the longest ones are the pixel lanes from the west inputs to
-the gain apply and dither units in the east, about 130 um, which release 1.0
-also had (about 150 um).
+mean clock arrival and do not change.
 
-Trials at placement and global route
-------------------------------------
+The placer puts the pixel pipeline's units beside each other, so the paths
+that come nearest to the budget are short, and the long wires lie on paths
+with slack to spare. The worst path between each two units after comp-3's
+final stage, timed by the layout tool after extraction at SS:
 
-Three floorplans were laid out to GDS, each in about three minutes; the
-runs are recorded in the project's run notes.
+.. list-table:: Worst paths by unit, comp-3 (estimates of the layout tool)
+   :header-rows: 1
 
-1. 484 rows of 3,613 sites (8n + 4 rows, aspect 1.477) with channels of 16,
+   * - From
+     - To
+     - Slack (ps)
+     - Start to end (um)
+   * - gain interpolation
+     - gain apply
+     - +38.6
+     - 3.7
+   * - input registers
+     - luma
+     - +45.0
+     - 7.7
+   * - output registers
+     - pixel output pins
+     - +54.7
+     - 9.1
+   * - configuration shadow (cfg_comp_en)
+     - gain apply
+     - +57.7
+     - 14.1
+   * - dither loop
+     - dither loop
+     - +96.1
+     - 2.4
+   * - luma
+     - zone statistics
+     - +141.4
+     - 74.7
+   * - pixel reset pipe
+     - output registers
+     - +263.1
+     - 197.6
+
+The input registers are placed beside the luma unit in the middle of the die,
+about 100 um from their pins, and the pixel inputs spend that wire inside
+their port budget: no input path comes within 300 ps of failing. The output
+registers sit at their pins.
+
+Trials
+------
+
+Three floorplans were judged at placement and global route and laid out to
+GDS, each in about three minutes; the runs are recorded as comp-1 to comp-3
+in the project's run notes. The slacks are the layout tool's after
+extraction and the insertion the tree builder's, both estimates.
+
+1. comp-1, 484 rows of 3,613 sites (8n + 4 rows, aspect 1.477) with channels of 16,
    14, 6 and 6 um: no global-route overflow, setup +20.2 ps at SS and hold
    +10.0 ps at FF after routing, 0 router violations. Rejected for the
    aspect, which is 1.5% off 1.5:1.
-2. 480 rows of 3,643 sites with the same channels: no overflow, +31.6 ps
+2. comp-2, 480 rows of 3,643 sites with the same channels: no overflow, +31.6 ps
    and +9.1 ps after the final stage, 0 violations. The 14 um channel between
    the shaped heat and the history pairs, which both face it with pins,
    breaks the 18 um rule.
-3. 480 rows of 3,643 sites with channels of 16.2, 18.1, 6.1 and 6.1 um (this
-   plan): +38.6 ps and +9.1 ps after the final stage (layout tool's
+3. comp-3, 480 rows of 3,643 sites with channels of 16.2, 18.1, 6.1 and
+   6.1 um (this plan): +38.6 ps and +9.1 ps after the final stage (layout tool's
    extraction), 0 violations, insertion 257.9 to 285.2 ps by the tree
    builder's estimate. Global routing used 21.6% in all, 37.3% on M6 and
    30.4% on M4, with 458,381 um of wire. Its first pass left 2 tracks of
@@ -319,10 +499,10 @@ runs are recorded in the project's run notes.
    history pair, where its shared write data come down to the pins, as
    section Routing demand foresaw. Detailed routing resolved it.
 
-The demand came out higher than estimated (21.6% rather than 18.5%): the
-wire is 8.8% longer than release 1.0's, not the same, because the pixel
-lanes and the register file's outputs cross the macro columns. No layer
-passed 40%.
+The demand came out as estimated on M2 to M4 (30.4% on M4 against 31.1%)
+and higher on M6 (37.3% against 32.9%): the wire is 8.8% longer than release
+1.0's, not the same, because the register file's outputs and the pixel
+inputs cross the macro columns. No layer passed 40%.
 
 Checks and deliverables
 -----------------------
@@ -334,22 +514,28 @@ the equivalence checker, runs the sign-off command on
 ``signoff/quire_irc_compact.toml`` with every core, and then the project's own
 checks on the derivative's layout: the floorplan and scan rules of this plan
 (outline, utilization 66.5% +- 1, aspect 1.5 +- 1%, flush rows with the
-0.024 um drop, orientations, channels, halos, APB window, pin sides, routing
+0.024 um drop, orientations, channels, halos kept apart, APB window, pin sides, routing
 layers, 16 chains of at most 800 flops, coverage, clocks and stitching),
 pix_clk insertion at most 350 ps and skew within 80 ps, scan shift through
 every chain, no unknown control output after reset, and SLVT on at most 28%
 of the cells. Each has its bad case, and the floorplan rules of this plan
-have three more: the 484-row die fails the aspect, release 1.0's 53% target
-fails the utilization, and a zone memory turned to face east fails its
-orientation.
+have four more: the 484-row die fails the aspect, release 1.0's 53% target
+fails the utilization, a zone memory turned to face east fails its
+orientation, and the gain pair moved 3 um west fails the rule that memories
+not standing back to back keep their halos apart.
 
 The sign-off configuration names the ECO revision's design description, so
 the bench, coverage, mutants and gate-level runs are the ECO revision's on
-this netlist, and carries the ECO revision's fault (black taken from the
-scaled value, which only test=black_level sees). The views are written as
+this netlist. The throughput, frame rate and latency goals are the bench's
+figures from its workload run (pairs per cycle, the frame time at the
+specification's blanking, pixel in to pixel out), and the gate-level check
+runs the same workload on the derivative's routed netlist. The configuration
+carries the ECO revision's fault (black taken from the scaled value, which
+only test=black_level sees). The views are written as
 release 1.0's are: GDS, LEF, the netlist, SPEF, the constraints, and Liberty
 at the slow, typical and fast corners, each corner in a session of its own.
 CI runs the derivative's synthesis and placement, its floorplan and scan
-rules with their bad cases, the early sign-off check on its placed layout,
-and the sign-off command's lock and design checks on its configuration, at a
-lower priority than the function checks.
+rules with their bad cases, the proof of its placed netlist against the RTL,
+the early sign-off check on its placed layout, and the sign-off command's
+lock and design checks on its configuration, at a lower priority than the
+function checks; on four jobs this lane took about three minutes.

@@ -10,11 +10,14 @@ architecture, and each of their fixes is now part of the Quire-IRC
 specification. Rows R18 to R24 come from the review of the ECO revision's
 plan, and their fixes are part of ECO revision: black-level enable. Rows R25
 to R39 come from the review of the 1.2 GHz grade's plan, before its sign-off
-runs.
+runs. Rows R40 to R53 come from the review of the compact derivative's plan
+against the specification and the grade's plan alone, after the derivative's
+first three layouts, whose results the review did not read.
 
 Status "fixed" means that the specification, or for rows R18 to R24 the ECO
-revision's document, or for rows R25 to R39 the 1.2 GHz grade's document,
-carries the fix. Whether a covering test passes is recorded with the runs,
+revision's document, for rows R25 to R39 the 1.2 GHz grade's document, or for
+rows R40 to R53 the compact derivative's document, carries the fix. Status
+"open" means that the fault stays, as the README lists it. Whether a covering test passes is recorded with the runs,
 not here. Every cover named below exists.
 
 .. list-table::
@@ -454,6 +457,155 @@ not here. Every cover named below exists.
      - The plan lists each, with the utilization of 53.04% that the outline
        gives the grade's netlist in the floorplan check.
      - make fast-signoff from a clean checkout; CI.
+     - fixed
+   * - R40
+     - The plan assigned about two thirds of the logic to the centre-west of
+       the die by unit, the register file and its shadows (about 2,300 um2 at
+       scan size) to the 2,337 um2 of rows above the history pair, about 99%,
+       with no area budget per region and no placement density given.
+     - high
+     - The plan gives the placer's target density (0.60 of the free rows),
+       the free area of each open region and the placed density in it from
+       comp-3 (46 to 58% placed, 49 to 60% after the final stage, no 10 um
+       bin over 62% and 74%), and says where the placer put each unit: the
+       register file and shadows about half above the history pair and half
+       under the gain pair.
+     - comp-3's placed and final DEFs (run record); sign-off placement and
+       routing checks.
+     - fixed
+   * - R41
+     - The longest pixel wires were given as about 130 um, a lower bound,
+       with no delay estimate against the 860 ps budget.
+     - medium
+     - The plan gives the worst path between each two units after comp-3's
+       final stage with its length and slack (+38.6 ps at 3.7 um the worst,
+       +263.1 ps at 197.6 um the longest), and says that the input registers
+       sit beside the luma unit, about 100 um from their pins, with no input
+       path within 300 ps of failing.
+     - Layout tool's path report of comp-3; sign-off slack and sdc checks.
+     - fixed
+   * - R42
+     - The demand estimate scaled the blocked layers M2 to M4 by the core
+       (0.795) instead of the free area (0.701), missed the far memory's read
+       data among the nets that cross a pair, and none of the plan's measures
+       acted at the history pair's east pin edge, which it named as the worst
+       place.
+     - medium
+     - The plan scales M2 to M4 by the free area (M4 31.1%, measured 30.4%),
+       gives a cut-line estimate over the history pair (about 450 of 850
+       usable M6 tracks), and says that no measure acts at the pin edge.
+       Global routing left one track of overflow there in comp-3, which
+       detailed routing resolved with 0 violations; a partial blockage along
+       the edge was not tried.
+     - comp-3's global route (congestion report); sign-off routing check.
+     - open
+   * - R43
+     - The bump array was clipped, not derived, the IR estimate scaled
+       release 1.0's worst point from another place, VSS was not estimated,
+       and 1.43% was quoted against 0.63 V instead of 0.7 V.
+     - medium
+     - The plan says why the package's array is kept, and estimates each
+       rail at its own worst band against 0.7 V: VDD about 2.0% with the pads
+       in the east band, VSS about 1.3%.
+     - Sign-off power and ir checks of the derivative.
+     - fixed
+   * - R44
+     - The derivative had no integration notes, though its die, pin places
+       and bump array change.
+     - medium
+     - The integration notes have a section for the derivative with its
+       die, pins by group, bump array and clock figures; the bump list is
+       the one that the sign-off configuration holds, from the same script.
+     - Sign-off frozen (pin order) and ir checks with that list.
+     - fixed
+   * - R45
+     - The three zone memories are stacked 0.8 um apart between their halos,
+       against the plan's own row rule, and do not stand flush with a core
+       edge as the specification asks.
+     - low
+     - The plan states the departure: the rows between and beside them run on
+       into open rows, so none is short, and their halos do not meet. The
+       floorplan check holds them upright with pins west, clear of every
+       other memory's halo, and the sign-off placement check finds every cell
+       on a tapped row.
+     - Floorplan check (orientation, halos apart) and its bad cases; sign-off
+       placement check.
+     - fixed
+   * - R46
+     - The window memories serve pass 5 only but face west, away from where
+       the plan meant pass 5 to lie.
+     - low
+     - The plan states that they face west with the zone row memory as one
+       stack, that pass 5's window logic is placed in the west channel beside
+       them, and that no path to or from them comes within 300 ps of failing
+       in comp-3.
+     - Layout tool's path report of comp-3; sign-off slack check.
+     - fixed
+   * - R47
+     - The dither unit's padding was kept without a reason, where the grade
+       drops it.
+     - low
+     - The plan gives the reason (free sites beside the loop for a scripted
+       ECO, as in release 1.0) and its cost: the loop closes with 96.1 ps to
+       spare in comp-3, in the least dense region.
+     - Layout tool's path report of comp-3.
+     - fixed
+   * - R48
+     - The 6.088 um gaps between the history, gain and residue columns break
+       the specification's 14 um channel rule without saying so.
+     - low
+     - The plan states the departure and why no row is short, and the
+       floorplan check holds every two memories that do not stand back to
+       back to halos that do not meet.
+     - Floorplan check (halos apart), with the gain pair moved 3 um west as
+       its bad case.
+     - fixed
+   * - R49
+     - Scaling only the first pin of each group can make two groups meet.
+     - low
+     - The plan gives the condition and the tightest case of release 1.0's
+       list (0.97 um kept); the pin script stops with a named error when two
+       pins come within 0.096 um. No bad case of the script was run.
+     - Sign-off frozen check (pin order) of the derivative.
+     - fixed
+   * - R50
+     - The trial figures named no run and were not marked as estimates; the
+       width left after the pin-facing channels was given as 12.2 um where
+       the rules leave 12.96 um.
+     - low
+     - The figures name comp-1 to comp-3 and are marked as the layout tool's
+       and the tree builder's estimates; the plan gives 12.96 um as the
+       rules' minimum and 12.18 um as what the site grid leaves. The 52.76%
+       of release 1.0 is its floorplan log's, with the base netlist.
+     - The plan; the run records.
+     - fixed
+   * - R51
+     - The frame-rate goal had no named measurement.
+     - low
+     - The plan names the bench's workload run for throughput, frame rate
+       and latency, and the gate-level check's run of the same workload on
+       the routed netlist.
+     - Sign-off bench, goals and gatesim checks of the derivative.
+     - fixed
+   * - R52
+     - The derivative's CI lane had no proof of its placed netlist.
+     - low
+     - ``make compact-early`` proves the placed scan netlist equal to the
+       RTL before the early check; the lane took about three minutes on
+       four jobs.
+     - CI; the proof's bad case on the routed netlist in ``make
+       compact-own``.
+     - fixed
+   * - R53
+     - New layout settings used names of the project's where the flow has
+       its own.
+     - low
+     - The macro script is ``MACRO_PLACEMENT_TCL``, the flow's name. Rows and
+       sites stay settings of their own, as in release 1.1, because the
+       flow's die and core areas are coordinates; the pin list is no set of
+       pin constraints, so it keeps its name.
+     - Rebuild of the derivative with the renamed setting, whose final DEF
+       keeps its MD5 sum.
      - fixed
 
 The review also recorded three points that are not faults. The clock

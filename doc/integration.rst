@@ -240,3 +240,84 @@ The grade is release 1.1, signed off with nothing open. Its testbench is the
 ECO revision's with four planning windows counted in pixel periods, as the
 grade's plan describes (Quire-IRC 1.2 GHz grade, section Checks and
 deliverables).
+
+
+Compact derivative
+------------------
+
+The compact derivative carries the ECO revision's function at release 1.0's
+1.0 GHz targets in a smaller outline. Its ports, port budgets, clocks,
+resets, scan and power figures are those of the sections above, and its
+netlist, SPEF, chain order and Liberty views are its own. It is built by
+``make compact`` into ``build/layout_compact`` and its views into
+``build/views_compact``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Outline
+     - Release 1.0
+     - Compact derivative
+   * - Die
+     - 224.208 x 150.120 um, 33,658.1 um2
+     - 201.042 x 133.920 um, 26,923.5 um2
+   * - Core, inside a 2.16 um margin
+     - 540 rows of 4,072 sites
+     - 480 rows of 3,643 sites
+
+The pins keep release 1.0's edges and their order along each edge, and are
+respaced along the shorter edges. Signal pins are on M4 on the west and east
+edges and on M5 on the north and south edges; the supply pins are on M9.
+
+.. list-table:: Pin groups of the derivative, in um along the edge from the south or west corner
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Edge
+     - Span
+     - Pins
+   * - West
+     - 9.900 to 18.348
+     - ``vin_pix0[35:0]``
+   * - West
+     - 83.100 to 88.476
+     - ``vin_hsync``, ``vin_de``, ``vin_vsync``, ``pix_rst_n``
+   * - West
+     - 128.844 to 132.204
+     - ``vin_pix1[35:0]``
+   * - East
+     - 2.028 to 6.300
+     - ``vout_pix0[29:0]``, ``vout_de``
+   * - East
+     - 83.436 to 83.628
+     - ``vout_hsync``, ``vout_vsync``
+   * - East
+     - 128.076 to 131.628
+     - ``vout_pix1[29:0]``
+   * - North
+     - 67.692 to 74.124
+     - ``pclk``, ``presetn``, the APB ports that the register map reads,
+       ``irq``
+   * - North
+     - 90.924 to 93.516
+     - ``apb_pwdata[31:16]``, ``apb_pstrb[3:2]``, ``apb_paddr[1:0]``, which
+       the register map does not read
+   * - South
+     - 2.172
+     - ``pix_clk``
+   * - South
+     - 4.716 to 196.332
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` in pairs, ``scan_en`` at 120.252
+       between chains 7 and 8
+
+The exact places are in the derivative's LEF view. The bump array that the
+block's IR analysis assumes keeps release 1.0's pitch and rows, clipped to
+the smaller die: VDD pads centred at x = 14.16, 64.16, 114.16 and 164.16 um
+and VSS pads at x = 39.16, 89.16, 139.16 and 189.16 um, in rows at y = 25, 75
+and 125 um, 12 pads of each rail, each at least 16 um square and joined by V9
+over its whole area to the M9 straps of its rail. The pads of the north row
+reach y = 133 um, inside the die; the straps end at the core's north edge
+(131.76 um). ``python3 scripts/bump_sources.py --die-width 201.042
+--core-top 131.76`` prints the feed points that the sign-off IR analysis
+uses.
