@@ -430,7 +430,8 @@ mean clock arrival and do not change.
 The placer puts the pixel pipeline's units beside each other, so the paths
 that come nearest to the budget are short, and the long wires lie on paths
 with slack to spare. The worst path between each two units after comp-3's
-final stage, timed by the layout tool after extraction at SS:
+final stage, timed by the layout tool after extraction at SS, among the paths
+within 300 ps of failing:
 
 .. list-table:: Worst paths by unit, comp-3 (estimates of the layout tool)
    :header-rows: 1

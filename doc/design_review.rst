@@ -479,7 +479,8 @@ not here. Every cover named below exists.
      - medium
      - The plan gives the worst path between each two units after comp-3's
        final stage with its length and slack (+38.6 ps at 3.7 um the worst,
-       +263.1 ps at 197.6 um the longest), and says that the input registers
+       +263.1 ps at 197.6 um the longest of the paths within 300 ps of
+       failing), and says that the input registers
        sit beside the luma unit, about 100 um from their pins, with no input
        path within 300 ps of failing.
      - Layout tool's path report of comp-3; sign-off slack and sdc checks.
