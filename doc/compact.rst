@@ -64,7 +64,7 @@ Outline
 -------
 
 The outline comes from the ECO revision's synthesized netlist as the project
-measures it (the Quire-IRC implementation plan, section Outline): the
+measures it (the Quire-IRC specification, section Outline): the
 standard cells counted at the size of their scan twins, 6,857.4 um2, and the
 13 macros, 10,094.7 um2, together 16,952.1 um2. The die keeps release 1.0's
 margin of 2.16 um on each side, rows of 0.27 um and sites of 0.054 um.
@@ -100,7 +100,10 @@ nearest such outlines under the goal are 476 rows of 3,673 sites (aspect
 derivative takes 480 rows, and the north pairs stand 0.024 um (half an M4
 pitch) below the core's north edge, where their mirrored pins are on track;
 the floorplan check allows exactly that drop for this plan. The 484-row die is
-the floorplan check's bad case for the aspect rule.
+the floorplan check's bad case for the aspect rule. The specification sizes
+the core for 53%; the die-area goal cannot hold that, and the derivative's
+check holds its utilization to 66.5% +- 1 instead, with release 1.0's 53% as
+the bad case.
 
 Macro placement
 ---------------
@@ -163,9 +166,11 @@ macro flush with the north or south edge so that no short rows are left
 beside them. Here the rows between them and beside them run on, west into the
 west channel and east into the heat column's free rows, so none is short.
 Their halos stay apart (0.8 um between a zone memory's halo and the next),
-and the sign-off placement check finds every cell on a tapped row. Every memory is found by its wrapper's
-instance name and master, as in release 1.0's script; the columns, their
-edges and their order are data at the top of the script.
+and the sign-off placement check finds every cell on a tapped row.
+
+Every memory is found by its wrapper's instance name and master, as in
+release 1.0's script; the columns, their edges and their order are data at
+the top of the script.
 
 Orientation follows release 1.0's rules: pairs against the north edge are
 mirrored (MX west, R180 east) so that their control pins face south, toward
@@ -289,8 +294,10 @@ the rows beside them run on into the rows under the gain pair and above the
 history and residue pairs, so no row is short and no pin edge faces the
 channel. The floorplan check holds the 14 um rule wherever pins face a
 channel, and holds every two memories that do not stand back to back to
-halos that do not meet; its bad case moves the gain pair 3 um west. The APB window on the
-north edge, between the raw heat and the gain pairs, is 57.6 um wide.
+halos that do not meet; its bad case moves the gain pair 3 um west.
+
+The APB window on the north edge, between the raw heat and the gain pairs, is
+57.6 um wide.
 
 Pin plan
 --------
@@ -307,7 +314,7 @@ sign-off configuration holds as a frozen item (``pin_order``) against release
   0 in the south, the syncs in the middle, lane 1 in the north.
 * North (APB and irq): both groups keep their spacing and together are
   centred in the APB window, from 67.692 to 93.516 um, above the history
-  pair, where the register file lies.
+  pair, where the placer puts about half of the register file.
 * South: pix_clk at the south-west corner (x = 2.172 um), the scan pins
   spread over the south edge outside the macros that stand on it, as release
   1.0's own pin script does, with scan_en between chains 7 and 8. This gives
@@ -373,9 +380,8 @@ one gate at each SRAM's clock pin). The farthest sinks, the gain
 interpolation and dither registers in the north-east, are about 195 + 130 =
 325 um from the pin (Manhattan), against about 365 um in release 1.0, so the
 tree is expected no deeper than release 1.0's (an estimate by distance),
-whose insertion was 304.2 ps
-at SS with derates in the ECO layout (limit 350 ps) with 30.9 ps of skew
-(limit 80 ps). pclk enters at the north edge in the APB window, above the
+whose insertion was 304.2 ps at SS with derates in the ECO layout (limit
+350 ps) with 30.9 ps of skew (limit 80 ps). pclk enters at the north edge in the APB window, above the
 register file it clocks.
 
 Routing demand
@@ -383,8 +389,8 @@ Routing demand
 
 Release 1.0's global route (of the base layout, which the ECO revision's
 layout keeps) used 573,508 of 3,906,993 tracks' resource (14.7%) with
-421,457 um of wire: M2 10.8%, M3 15.9%, M4
-21.8%, M5 7.7%, M6 26.1%, M7 8.5%, no overflow; two earlier full passes at the
+421,457 um of wire: M2 10.8%, M3 15.9%, M4 21.8%, M5 7.7%, M6 26.1%, M7
+8.5%, no overflow; two earlier full passes at the
 same 53% (5334db3 and 9ee6e21) left 4 and 6 tracks of overflow that detailed
 routing resolved. The memories block M1 to M4, so the
 derivative's resource on M2 to M4 is that of its free area, 15,400 against
@@ -421,8 +427,8 @@ layout picture.
 Timing budget
 -------------
 
-The budget is release 1.0's (the Quire-IRC implementation plan, section
-Timing budget): 1,000 ps less 30 ps of uncertainty, about 70 ps of flop
+The budget is release 1.0's (the Quire-IRC 1.2 GHz grade, section Timing
+budget, at 1.0 GHz): 1,000 ps less 30 ps of uncertainty, about 70 ps of flop
 overhead, the 30 ps skew bound and about 10 ps of derate below the common
 point leave 860 ps for logic and wires at SS. Port budgets count from the
 mean clock arrival and do not change.
