@@ -17,11 +17,12 @@ SYNTH_NETLIST ?= build/synth/$(DESIGN_NAME).v
 FUNC_SDC ?= constraints/func.sdc
 
 # a stage's stamp holds the hash of its inputs and is rewritten only when that changes,
-# so stages follow content, not file dates
+# so stages follow content, not file dates; each make writes its own temporary file, because
+# CI's lanes stamp the ECO sources at the same time
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; laypnr -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
