@@ -43,6 +43,9 @@ comp-1   working tree 65         routing          +20.2     0         +10.0     
 comp-2   working tree 65         GDS              +31.6     0         +9.1      0 (GR)     0     n/a           compact.rst
 comp-3   bca11e0      65         partial sign-off +47.1     0         +9.3      1 tr. (GR) 0     7,486         compact.rst
 rebuild2 bca11e0      65, 833 ps 1.0, 1.1 layouts n/a       n/a       n/a       n/a        n/a   n/a           compact.rst
+rec-1.2  fa43aab      65         GDS, sign-off    +47.1     0         +9.3      1 tr. (GR) 0     7,486         compact.rst
+ci-14    6cda2d8      65         CI, stopped      n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-15    291146a      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -99,8 +102,9 @@ times slower than the synthesized one in the sign-off command's gate-level
 checks, from netlists of every layout stage.
 
 ``signoff.csv`` holds the figures of the runs on record: the third full pass
-for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS, and
-fastrec2 for the 1.2 GHz grade, whose figures release 1.1 matched. The
+for the base revision and eco-2 for the ECO revision, each SIGNOFF PASS,
+fastrec2 for the 1.2 GHz grade, whose figures release 1.1 matched, and
+rec-1.2 for the compact derivative, SIGNOFF PASS. The
 sign-off command writes a configuration's rows with ``--record``, as ``make
 signoff`` runs it, and the file is committed as written. A release compares
 its figures with these rows and cannot write them.
@@ -113,9 +117,17 @@ its own. Its slack is the layout flow's own report after fill. ir-2 repeated
 the power and IR checks of the second pass's layout with each bump fed at
 five points over its pad; its figures are in the second pass's record.
 
-The comp rows are the compact derivative at 1.0 GHz in its smaller outline,
-and rebuild2 is ``make synth finish eco fast`` in a clean clone after the
+The comp rows and rec-1.2 are the compact derivative at 1.0 GHz in its
+smaller outline; rec-1.2 is ``make compact-signoff`` in a clean clone, which
+wrote the derivative's rows of ``signoff.csv``. The comp rows are its trial
+layouts, and rebuild2 is ``make synth finish eco fast`` in a clean clone after the
 derivative's flow changes, whose three final DEFs equal releases 1.0's and
 1.1's byte for byte (``compact.rst``). The slack of comp-1 and comp-2 is the
 layout tool's after extraction, and that of comp-3 the sign-off command's
 from a partial run.
+
+ci-14 and ci-15 are ``bash .ci/run`` in clean clones with the compact
+derivative's lane. ci-14 ran at the lowest priority beside the derivative's
+record run, which took every core, and was stopped after an hour without a
+verdict. ci-15 passed in 1,019 s beside the record run's last single-threaded
+gate-level runs, the base's mutant check taking 1,017 s of it.

@@ -112,3 +112,63 @@ File                               MD5
 ``build/layout_eco/final.def``     c534ef1228ff209dd840052a761603d0
 ``build/layout_fast/final.def``    9a55d1cbfd6ec04af28ccb22c91bd6ab
 ================================== ================================
+
+Record run
+----------
+
+rec-1.2 is ``make compact-signoff`` (``--record``) in a clean clone at
+fa43aab with an empty HOME and build folder, on 15 cores: release 1.0's base
+layout (final DEF d4c13e6011f7f9a4c698c7f2db83c962, release 1.0's), the
+derivative to GDS and views (final DEF 6d63e46e40cb4b36906f22a7478dccc5, the
+same as comp-3 in the working tree and as the rebuild after the macro
+setting was renamed), the proof of its routed netlist, the sign-off run and
+``make compact-own``. It ended with status 0 after 11,042 s::
+
+    PASS  frozen       1 of 1 items passed, 204 s
+    PASS  bench        16 of 16 items passed, 246 s
+    PASS  drc          3 of 3 items passed, 3771 s
+    PASS  ir           2 of 2 items passed, 5165 s
+    PASS  mutants      2 of 2 items passed, 7617 s
+    PASS  gatesim      24 of 24 items passed, 10527 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 128 s
+    SIGNOFF PASS quire_irc-compact: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+It wrote the derivative's 16 rows of ``signoff.csv``, which are committed as
+written. From its report:
+
+============================== ================================================
+Figure                         rec-1.2
+============================== ================================================
+setup, func, SS / TT / FF      +47.1 / +277.9 / +343.7 ps
+hold, func, FF / TT / SS       +9.3 / +16.8 / +26.7 ps
+setup, shift, SS               +685.0 ps
+throughput, frame rate         2.0, 1.9695 Gpixel/s
+latency                        6 cycles
+die area                       26,923.5 um2 (goal at most 26,926)
+synthesized, placed cells      39,826, 47,782
+wire length                    359,834 um (M3 83,671, M6 78,785, M4 70,207)
+power, TT, workload            35.51 mW (SRAMs 28.71, clock tree 1.63)
+IR drop VDD / VSS              1.24% (8.68 mV) / 1.14% (8.01 mV)
+coverage, lines / branches     99.679% / 99.202%
+mutants, all / control         29 of 30 / 19 of 20
+router violations, stock DRC   0; 34,015 markers in 16 stock rules, 59 windows
+frozen pin order               0 changes against release 1.0's base layout
+============================== ================================================
+
+The worst setup path at SS is the gain interpolation's pixel-1 gain into the
+gain apply's low product (u_gain_interp.gain_pix1[1] to
+u_gain_apply.low_product1[1][15]). Both rails drop most at the zone row
+memory between the heat pairs (25.7, 57.1 um), not in the east band beyond
+the last VDD column where the plan expected it; VDD reads 1.24% against the
+plan's estimate of about 2.0%, and VSS 1.14% against about 1.3%. The surviving mutants are the ECO revision's
+two (``irc_gain_interp.sv:146`` and ``irc_dither.sv:152``). The gate-level
+runs took 90,230 job-seconds, 79,403 of them on the routed netlist, whose
+history run took 6,356 to 6,621 s from each start.
+
+The own checks of ``make compact-own`` passed as in comp-3 (insertion
+272.5 ps, skew 30.9 / 20.5 / 20.6 ps, 16 chains shifted, no unknown output
+after reset, 3.57% SLVT), with every bad case failing as it must. The
+floorplan check of fa43aab did not yet hold the rule that memories not
+standing back to back keep their halos apart; that rule and its bad case
+passed on the same placed DEF in the working tree at 17fd643.
