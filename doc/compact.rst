@@ -369,7 +369,11 @@ VDD with the pads and about 20 mV (2.9%) from one point a bump, against
 the density the derivative's VSS is about 9 mV (1.3%), its west band
 (37 um to the first VSS column at 39.16 um) holding the lighter input logic.
 The sign-off power and IR checks measure both rails on the workload with the
-pads modelled.
+pads modelled. In the record run rec-1.2 they read 35.5 mW, 1.24% (8.68 mV)
+on VDD and 1.14% (8.01 mV) on VSS, both worst at the zone row memory between
+the heat pairs (25.7, 57.1 um), halfway between the bump rows at 25 and 75 um, and
+not in the east band: the estimate placed the worst point wrongly and was
+high by about 0.8% on VDD.
 
 Clock entry and insertion
 -------------------------

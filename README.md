@@ -9,7 +9,8 @@ four nearest zone gains and dithered from 12 to 10 bits per color by
 Floyd-Steinberg error diffusion, two pixels per cycle at 1.0 GHz. It is one
 flat hardened block, `quire_irc`, in ASAP7 with 13 SRAMs and an APB4 register
 file on its own 100 MHz clock. A 1.2 GHz grade of its ECO revision, in the
-same outline, is release 1.1 (see Status).
+same outline, is release 1.1, and a compact derivative of the ECO revision at
+1.0 GHz in an outline 20% smaller is to be release 1.2 (see Status).
 
 ![Routed base layout](doc/layout.png)
 
@@ -60,28 +61,28 @@ black_frames run catches. Release 1.0's inputs did not change for release
 1.1, and the base layout that the release run built has release 1.0's final
 DEF, byte for byte.
 
-| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | source |
-|---|---|---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | sign-off `slack`, shift |
-| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | sign-off `sdc`, `slack` |
-| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | 291.3 ps at SS with 5% OCV, in both modes | own clock check |
-| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 24.8 / 15.6 / 12.8 ps | own clock check |
-| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | 5.40% of 47,195 standard cells | own SLVT check |
-| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | 2.401 Gpixel/s (grade's limit 2.4) | bench, workload run |
-| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | 2.3644 Gpixel/s (grade's goal 2.32, a 200 Hz refresh) | bench, workload run |
-| pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | VDD 1.66%, VSS 1.05%, at 42.31 mW with the SRAM powers at 1.2 GHz | sign-off `ir`, `power` |
-| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.04% with the grade's netlist | floorplan check, sign-off `placement`, `frozen` |
-| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | sign-off `routing` |
-| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | 40,205 synthesized, 47,195 placed | sign-off `size`, `placement` |
-| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | n/a | sign-off `frozen`, `goals` |
-| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against release 1.0's base layout; the tree is new | sign-off `frozen` |
-| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | 12 runs at 0.833 ns on the grade's testbench copy; 24 items | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
-| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | sign-off `drc`, `lvs` |
+| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | compact derivative (record run rec-1.2) | source |
+|---|---|---|---|---|---|---|
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | +47.1 ps (TT +277.9, FF +343.7); worst path gain interpolation to gain apply | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | +9.3 ps worst (FF), +26.7 ps at SS | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | setup +685.0 ps at SS, hold +9.3 ps at FF | sign-off `slack`, shift |
+| input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | as set, at the mean clock arrival | sign-off `sdc`, `slack` |
+| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | 291.3 ps at SS with 5% OCV, in both modes | 272.5 ps at SS with 5% OCV, in both modes | own clock check |
+| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 24.8 / 15.6 / 12.8 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
+| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | 5.40% of 47,195 standard cells | 3.57% of standard cells | own SLVT check |
+| throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | 2.401 Gpixel/s (grade's limit 2.4) | 2.0 Gpixel/s | bench, workload run |
+| frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | 2.3644 Gpixel/s (grade's goal 2.32, a 200 Hz refresh) | 1.9695 Gpixel/s | bench, workload run |
+| pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, workload run |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | VDD 1.66%, VSS 1.05%, at 42.31 mW with the SRAM powers at 1.2 GHz | VDD 1.24%, VSS 1.14%, at 35.51 mW | sign-off `ir`, `power` |
+| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.04% with the grade's netlist | 66.49% in its own outline, 480 rows of 3,643 sites, die 201.042 x 133.920 um (26,923.5 um2, goal at most 26,926), aspect 1.5012 | floorplan check, sign-off `placement`, `frozen` |
+| routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing` |
+| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | 40,205 synthesized, 47,195 placed | 39,826 synthesized, 47,782 placed | sign-off `size`, `placement` |
+| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | n/a | n/a | sign-off `frozen`, `goals` |
+| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against release 1.0's base layout; the tree is new | pin order unchanged against release 1.0's base layout, the pins respaced; outline and tree new | sign-off `frozen` |
+| bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | 12 runs at 0.833 ns on the grade's testbench copy; 24 items | 12 runs on the ECO revision's testbench; 24 items | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
+| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | 0 violations, 34,015 stock markers in 16 rules (59 of 294 windows); LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
 given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
@@ -111,6 +112,49 @@ for pixel.
 The 1.2 GHz grade's routed layout of release 1.1, drawn and scaled like the
 others; the release run drew it pixel for pixel. The macros, pins and grid
 are release 1.0's, and the cells are placed anew.
+
+**Release 1.2, the compact derivative, is not yet made.** The derivative is
+the ECO revision's function at release 1.0's 1.0 GHz targets, synthesized
+and laid out anew in a die of 201.042 x 133.920 um (26,923.5 um2, 80.0% of
+release 1.0's, aspect 1.5012) at 66.49% starting utilization, with four
+macro columns in the order of the data flow and release 1.0's pins respaced
+in their order (`doc/compact.rst`, `runs/compact.rst`). Its sign-off
+configuration (`signoff/quire_irc_compact.toml`) includes the locked limits,
+whose die-area goal is at most 26,926 um2. The record run rec-1.2, `make
+compact-signoff` with `--record` in a clean clone at commit fa43aab with an
+empty HOME and build folder, gave **SIGNOFF PASS quire_irc-compact** (30
+checks; antenna, rebuilt and levels not applicable, and no record check,
+which a record run does not make), with every own check, proof and bad case
+passing, in 3 hours 4 minutes, and wrote the derivative's 16 rows of
+`runs/signoff.csv` (`runs/compact.rst`). The release run, one `make
+compact-signoff SIGNOFF_FLAGS=--release` in a clean clone at a named commit,
+has not been made.
+
+| figure | release 1.0, ECO layout (rel-1.0) | compact derivative | source |
+|---|---|---|---|
+| die | 224.208 x 150.120 um, 33,658.1 um2 | 201.042 x 133.920 um, 26,923.5 um2 | floorplan log, sign-off `size` |
+| starting utilization | 52.76% (base netlist) | 66.49% (ECO netlist, 16,952.1 of 25,495.2 um2) | floorplan check |
+| global route overflow | 0 | 2 tracks on M6 in the first pass, 1 after the last repair, at the history pair's east pin edge; 0 router violations | layout log |
+| routing resource used | 14.7% (M6 26.1%) | 21.6% (M6 37.3%) | layout log |
+| setup at SS (func) | +39.2 ps | +47.1 ps (TT +277.9, FF +343.7) | sign-off `slack` |
+| hold, worst (FF) | +8.3 ps | +9.3 ps | sign-off `slack` |
+| pix_clk insertion at SS, 5% OCV | 304.2 ps | 272.5 ps | own clock check |
+| pix_clk skew SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
+| static IR drop VDD / VSS | 1.43% / 1.01% | 1.24% / 1.14%, both worst at the zone row memory | sign-off `ir` |
+| power, TT, workload | 35.53 mW | 35.51 mW | sign-off `power` |
+| wire length | 330,335 um | 359,834 um | sign-off `routing` |
+
+The compact column comes from the record run rec-1.2, its clock figures from
+the run's own checks, which equal those of comp-3, whose final DEF the record
+run rebuilt byte for byte (`runs/compact.rst`).
+
+![Routed compact derivative](doc/layout_compact.png)
+
+The compact derivative's routed layout, drawn and scaled like the others from
+comp-3, whose final DEF the record run at fa43aab rebuilt byte for byte: the raw and shaped heat pairs against the north and south edges in
+the west with the three zone memories between them, the history pair on the
+south edge, the gain pair on the north edge and the residue pair on the south
+edge beside the dither unit.
 
 ## What is closed and what is open
 
@@ -149,7 +193,12 @@ Closed:
   5.5 at its start on 15 cores). The base's mutant check took 1,080 s of it
   and is again the long pole. It took 1,479 s in ci-12, so whether CI stays
   under 20 minutes follows the machine's speed; the check repeats the runs
-  of the locked testbench, which the project cannot shorten.
+  of the locked testbench, which the project cannot shorten. With the compact
+  derivative's lane added at the lowest priority, CI passed in 17.0 minutes
+  (1,019 s) in a clean clone at commit 291146a with an empty HOME (ci-15),
+  beside the last single-threaded gate-level runs of the derivative's record
+  run (load 3.0 at its start on 15 cores); the base's mutant check took
+  1,017 s of it, and the derivative's lane finished inside it.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
@@ -170,8 +219,18 @@ Closed:
   (`runs/release_1_1.rst`).
 - The ECO revision's document is cut to the change, its placement, the
   frozen items, the proofs and their results (`doc/eco.rst`).
+- The compact derivative: the locked limits copied as they are, its plan
+  with rows R40 to R53 of the design review, `make compact` in 480 rows of
+  3,643 sites with its own macro and pin scripts, three floorplans judged at
+  placement and global route (comp-1 to comp-3), its floorplan rules with
+  four bad cases of their own, the own checks and the proof of its routed
+  netlist, its sign-off configuration, integration notes and CI lane.
+  Releases 1.0 and 1.1 rebuilt from a clean clone after the derivative's flow
+  changes with their three final DEFs unchanged (rebuild2).
 
-Open: nothing of either release's targets.
+Open: nothing of release 1.0's or 1.1's targets. For release 1.2, the release
+run is still to be made. The derivative's figures are on record (rec-1.2),
+and none of its checks is pending, waived or unmet.
 
 Release 1.0 (1.0 GHz, base and ECO revisions) and release 1.1 (the 1.2 GHz
 grade of the ECO revision, in the same outline with the same pins) are the
@@ -182,6 +241,17 @@ checked (its final DEF is byte for byte the same at a pinned thread count).
 Other weaknesses that are known and listed here because no check fails on
 them:
 
+- In the compact derivative, global routing leaves one track of overflow
+  on one gcell edge of M6 after its last repair, at the east pin edge of the
+  history pair, where the pair's shared write data and its far memory's read
+  data come down to the pins (design review R42). Detailed routing starts
+  with it and ends with 0 violations. No measure at that edge, such as a
+  partial placement blockage, was tried.
+- The compact derivative's three zone memories stand between the heat pairs
+  and not on a core edge, and the channels between its history, gain and
+  residue columns are 6.1 um wide, against the specification's floorplan
+  rules; the rows beside them are not short and their halos do not meet
+  (`doc/compact.rst`, sections Macro placement and Channels and halos).
 - Two mutants survive within the bars of the mutant check, in each
   revision and in the 1.2 GHz grade alike, and no input within the
   specification can show either. Mutant `irc_gain_interp.sv:146`
@@ -242,12 +312,12 @@ fixed lanes (commit 5334db3), which every tool reads alike.
 | `tb/` | the self-checking testbench and the reference model |
 | `tests/` | the SRAM model bench, the 1.2 GHz grade's testbench patch (`fast_bench_scaled.patch`), and the faults and bad inputs of the sign-off configurations and own checks (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`), and the 1.2 GHz grade's at 833 ps (`func_fast`, `shift_fast`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, their make stages, the 1.2 GHz grade's settings (`fast.mk`) and release 1.0's pin list |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, their make stages, the 1.2 GHz grade's settings (`fast.mk`), release 1.0's pin list, and the compact derivative's settings, macro and pin scripts (`compact.mk`, `macros_compact.tcl`, `pins_compact.tcl`) |
 | `scripts/` | the floorplan check, the clock, scan-shift, reset and SLVT checks, pictures and the GDS merge |
-| `signoff/` | the sign-off configurations of both revisions and of the 1.2 GHz grade, the limits of each, and the own checks' make stages |
-| `designs/` | the design description of each revision and of the grade |
+| `signoff/` | the sign-off configurations of both revisions, of the 1.2 GHz grade and of the compact derivative, the limits of each, and the own checks' make stages |
+| `designs/` | the design description of each revision and of the grade (the compact derivative uses the ECO revision's) |
 | `eco/` | the ECO revision's patches of the specification, RTL and testbench, applied to a copy by `make eco-source` |
-| `doc/` | the specification, the port and register interface, integration notes, the design review, the ECO revision, the 1.2 GHz grade's plan and the note on the diffusion loop |
+| `doc/` | the specification, the port and register interface, integration notes, the design review, the ECO revision, the 1.2 GHz grade's and the compact derivative's plans, and the note on the diffusion loop |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -276,7 +346,12 @@ scan netlist against the RTL, and the sign-off command's early check on the
 placed DEF. At lower priority it also synthesizes and places the 1.2 GHz
 grade, runs its floorplan and scan rules (and their bad cases) and its early
 check, and the sign-off command's lock, design and bench checks on the grade
-with its testbench copy, on four jobs.
+with its testbench copy, on four jobs. At the lowest priority it synthesizes
+and places the compact derivative, runs its floorplan and scan rules with
+their bad cases, proves its placed netlist against the RTL, runs its early
+check, and the sign-off command's lock and design checks on its
+configuration. The derivative's bench is the ECO revision's, which the ECO
+lane already runs, so the derivative's lane runs no bench of its own.
 
 | target | what it does |
 |---|---|
@@ -290,6 +365,10 @@ with its testbench copy, on four jobs.
 | `make fast-bench-source` | the grade's testbench: the ECO revision's with `tests/fast_bench_scaled.patch` applied to a copy in `build/fast/bench/` |
 | `make fast-bench` | the sign-off command's lock, design and bench checks on the grade |
 | `make fast-signoff` | release 1.0's base layout and the grade from a clean checkout, the proof of the grade's routed netlist, its sign-off run on 15 jobs (`--record`, or `SIGNOFF_FLAGS=--release`), its own checks and every bad case |
+| `make compact` | the compact derivative: synthesis of the ECO revision's sources at 1.0 GHz into `build/compact/`, layout in its own outline with its macro and pin scripts into `build/layout_compact/`, views in `build/views_compact/` |
+| `make compact-early`, `make compact-lock` | the derivative's CI lane: placement, floorplan and scan rules with their bad cases, the proof of the placed netlist, the early check; the sign-off command's lock and design checks |
+| `make compact-own` | the derivative's floorplan and scan rules, own checks and the routed netlist proof's bad case, each with its bad cases |
+| `make compact-signoff` | release 1.0's base layout and the derivative from a clean checkout, the proof of the derivative's routed netlist, its sign-off run on 15 jobs (`--record`, or `SIGNOFF_FLAGS=--release`), then `make compact-own` |
 | `make own-checks` | clock insertion and skew, scan shift through every chain, reset X check, SLVT share |
 | `make memory-models` | the SRAM models against their bench |
 | `make equiv` | equivalence of a netlist against the RTL |
