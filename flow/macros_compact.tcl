@@ -1,11 +1,5 @@
-# macros of the compact derivative (its plan, section Macro placement): four columns of
-# back-to-back pairs, west to east in the order of the data flow, with the pins of each pair
-# facing outward. The heat column holds the raw heat pair against the north edge and the shaped
-# heat pair against the south edge, with the three small zone memories stacked between them,
-# pins west toward the input and zone statistics; the history pair stands on the south edge,
-# the gain pair hangs from the north edge and the residue pair stands on the south edge beside
-# the dither unit. Columns that meet one edge alternate, so that each pair's pins face rows
-# of cells, not another pair.
+# columns of back-to-back pairs, west to east; pairs of neighbouring columns stand on opposite
+# edges, so that their pins face rows of cells rather than each other
 set columns {
   heat    {north {u_raw_heat_ram0 u_raw_heat_ram1} south {u_shaped_heat_ram0 u_shaped_heat_ram1}}
   history {south {u_history_ram0 u_history_ram1}}

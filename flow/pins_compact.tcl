@@ -1,10 +1,6 @@
-# pins of the compact derivative (its plan, section Pin plan): the edges and the order of
-# release 1.0, whose pin list is PIN_ORDER, respaced for the smaller outline.
-# - west and east: each group of pins (no gap over 1 um) keeps its own spacing, and its first
-#   pin moves with the core height, so that the groups keep their share of the edge
-# - north: the APB groups keep their spacing and are centred in the APB window of this plan
-# - south: pix_clk at the south-west corner, the scan pins spread over the edge outside the
-#   macros that stand on it, as in the release's own pin script, which gives the same order
+# release 1.0's edges and order on the smaller outline: a west or east group (no gap over 1 um)
+# keeps its spacing and moves with the core height, the north groups are centred in the APB
+# window, and the south edge is placed as release 1.0's pin script does
 set order_file $::env(PIN_ORDER)
 set core_margin $::env(CORE_MARGIN)
 set die [$block getDieArea]
