@@ -63,7 +63,7 @@ LAYOUT_SETTINGS := DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CO
   NUM_THREADS PNR
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(PIN_PLACEMENT) $(PIN_ORDER) $(MACRO_PLACEMENT_TCL) \
-  $(addprefix $(FLOW_DIR),setup.tcl floorplan.tcl pins.tcl pdn.tcl scan.tcl)
+  $(addprefix $(FLOW_DIR),setup.tcl floorplan.tcl memories.tcl pins.tcl pins_south.tcl pdn.tcl scan.tcl)
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) \
   $(addprefix $(FLOW_DIR),setup.tcl place.tcl scan_stitch.tcl)
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(FUNC_SDC) $(SHIFT_SDC) $(addprefix $(FLOW_DIR),setup.tcl modes.tcl cts.tcl)

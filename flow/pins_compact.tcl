@@ -131,36 +131,6 @@ puts [format "pins: north edge, %d pins in release 1.0's order from %.3f to %.3f
 
 # south: the release's pin script on this plan's south row
 place_pin -pin_name pix_clk -layer M5 -location [list $core_llx 0] -force_to_die_boundary
-set free {}
-set x $core_llx
-foreach group $south_row {
-  set first [[dict get $macro_of [lindex $group 0]] getBBox]
-  set last [[dict get $macro_of [lindex $group end]] getBBox]
-  lappend free [list $x [expr {double([$first xMin]) / $dbu - $halo}]]
-  set x [expr {double([$last xMax]) / $dbu + $halo}]
-}
-lappend free [list $x $core_urx]
-set free_length 0.0
-foreach span $free {
-  set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
-}
-proc free_x {free distance} {
-  foreach span $free {
-    lassign $span west east
-    if {$distance <= $east - $west} {
-      return [expr {$west + $distance}]
-    }
-    set distance [expr {$distance - ($east - $west)}]
-  }
-  error "no room on the south edge"
-}
-set chains $::env(SCAN_CHAINS)
-for {set index 0} {$index < $chains} {incr index} {
-  set x [free_x $free [expr {($index + 0.5) * $free_length / $chains}]]
-  place_pin -pin_name "scan_in\[$index\]" -layer M5 -location [list [expr {$x - 0.096}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$index\]" -layer M5 -location [list [expr {$x + 0.096}] 0] -force_to_die_boundary
-}
-place_pin -pin_name scan_en -layer M5 -location [list [free_x $free [expr {$free_length / 2 + 1.0}]] 0] \
-  -force_to_die_boundary
+source [file dirname [info script]]/pins_south.tcl
 puts [format "pins: south edge, pix_clk and %d scan pins over %.2f um outside the macros" \
   [expr {2 * $chains + 1}] $free_length]
