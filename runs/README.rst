@@ -46,6 +46,7 @@ rebuild2 bca11e0      65, 833 ps 1.0, 1.1 layouts n/a       n/a       n/a       
 rec-1.2  fa43aab      65         GDS, sign-off    +47.1     0         +9.3      1 tr. (GR) 0     7,486         compact.rst
 ci-14    6cda2d8      65         CI, stopped      n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-15    291146a      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-16    6953a4f      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -130,4 +131,6 @@ ci-14 and ci-15 are ``bash .ci/run`` in clean clones with the compact
 derivative's lane. ci-14 ran at the lowest priority beside the derivative's
 record run, which took every core, and was stopped after an hour without a
 verdict. ci-15 passed in 1,019 s beside the record run's last single-threaded
-gate-level runs, the base's mutant check taking 1,017 s of it.
+gate-level runs, the base's mutant check taking 1,017 s of it, and ci-16, after
+the layout scripts' shared parts were moved into files of their own, passed
+in 1,241 s with the machine to itself, the mutant check taking 1,238 s.

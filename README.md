@@ -197,8 +197,10 @@ Closed:
   derivative's lane added at the lowest priority, CI passed in 17.0 minutes
   (1,019 s) in a clean clone at commit 291146a with an empty HOME (ci-15),
   beside the last single-threaded gate-level runs of the derivative's record
-  run (load 3.0 at its start on 15 cores); the base's mutant check took
-  1,017 s of it, and the derivative's lane finished inside it.
+  run (load 3.0 at its start on 15 cores), and in 20.7 minutes (1,241 s) at
+  commit 6953a4f with the machine to itself (ci-16, load 1.7 at its start).
+  The base's mutant check took 1,017 s and 1,238 s of them, and the
+  derivative's lane finished inside it both times.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
