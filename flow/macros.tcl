@@ -71,26 +71,9 @@ foreach row_name {north south} {
 }
 
 # the register file sits under the window between the shaped heat and the gain pairs
-set apb_window_west [expr {double([[[dict get $macro_of u_shaped_heat_ram1] getBBox] xMax]) / $dbu}]
-set apb_window_east [expr {double([[[dict get $macro_of u_gain_ram0] getBBox] xMin]) / $dbu}]
-if {$apb_window_east - $apb_window_west < $::env(APB_WINDOW)} {
-  error [format "APB window of %.2f um, at least %s um needed" [expr {$apb_window_east - $apb_window_west}] $::env(APB_WINDOW)]
-}
+apb_window u_shaped_heat_ram1 u_gain_ram0
 
 # the 256x128 macros are 84 um tall and the 256x64 ones 42, so the south and north rows leave
 # only the core height less 126 um between them where they share an x range; the rows there run
 # across the die and get their taps, so that gap needs only the halos and a few rows of cells
-set stack_gap [expr {2 * $halo + $::env(MACRO_STACK_ROWS) * $row_height}]
-foreach north [concat {*}$north_row] {
-  foreach south [concat {*}$south_row] {
-    set upper [[dict get $macro_of $north] getBBox]
-    set lower [[dict get $macro_of $south] getBBox]
-    if {min([$upper xMax], [$lower xMax]) > max([$upper xMin], [$lower xMin])} {
-      set gap [expr {double([$upper yMin] - [$lower yMax]) / $dbu}]
-      if {$gap < $stack_gap} {
-        error [format "%s and %s leave %.2f um between them, at least %.2f um needed" $south $north $gap $stack_gap]
-      }
-      puts [format "macros: %.2f um between %s and %s" $gap $south $north]
-    }
-  }
-}
+check_stack_gaps

@@ -107,25 +107,8 @@ if {$first_y < $free_low - 1e-6 || $top > $free_high + 1e-6} {
 
 # the APB ports enter the north edge between the heat column and the gain column, above the
 # history pair
-set apb_window_west [expr {double([[[dict get $macro_of u_raw_heat_ram1] getBBox] xMax]) / $dbu}]
-set apb_window_east [expr {double([[[dict get $macro_of u_gain_ram0] getBBox] xMin]) / $dbu}]
-if {$apb_window_east - $apb_window_west < $::env(APB_WINDOW)} {
-  error [format "APB window of %.2f um, at least %s um needed" [expr {$apb_window_east - $apb_window_west}] $::env(APB_WINDOW)]
-}
+apb_window u_raw_heat_ram1 u_gain_ram0
 puts [format "macros: APB window %.3f to %.3f um" $apb_window_west $apb_window_east]
 
 # a pair on one edge and a pair on the other may share an x range only with rows between them
-set stack_gap [expr {2 * $halo + $::env(MACRO_STACK_ROWS) * $row_height}]
-foreach north [concat {*}$north_row] {
-  foreach south [concat {*}$south_row] {
-    set upper [[dict get $macro_of $north] getBBox]
-    set lower [[dict get $macro_of $south] getBBox]
-    if {min([$upper xMax], [$lower xMax]) > max([$upper xMin], [$lower xMin])} {
-      set gap [expr {double([$upper yMin] - [$lower yMax]) / $dbu}]
-      if {$gap < $stack_gap} {
-        error [format "%s and %s leave %.2f um between them, at least %.2f um needed" $south $north $gap $stack_gap]
-      }
-      puts [format "macros: %.2f um between %s and %s" $gap $south $north]
-    }
-  }
-}
+check_stack_gaps

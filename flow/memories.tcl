@@ -58,3 +58,33 @@ proc on_track {y mirrored pitch} {
   set steps [expr {($y - $phase) / $pitch}]
   return [expr {abs($steps - round($steps)) < 1e-6}]
 }
+
+# the APB window between two memories of the north edge, for the pin script
+proc apb_window {west east} {
+  global macro_of dbu apb_window_west apb_window_east
+  set apb_window_west [expr {double([[[dict get $macro_of $west] getBBox] xMax]) / $dbu}]
+  set apb_window_east [expr {double([[[dict get $macro_of $east] getBBox] xMin]) / $dbu}]
+  if {$apb_window_east - $apb_window_west < $::env(APB_WINDOW)} {
+    error [format "APB window of %.2f um, at least %s um needed" [expr {$apb_window_east - $apb_window_west}] $::env(APB_WINDOW)]
+  }
+}
+
+# a north and a south memory that share an x range keep the halos and MACRO_STACK_ROWS rows
+# between them
+proc check_stack_gaps {} {
+  global north_row south_row macro_of halo row_height dbu
+  set stack_gap [expr {2 * $halo + $::env(MACRO_STACK_ROWS) * $row_height}]
+  foreach north [concat {*}$north_row] {
+    foreach south [concat {*}$south_row] {
+      set upper [[dict get $macro_of $north] getBBox]
+      set lower [[dict get $macro_of $south] getBBox]
+      if {min([$upper xMax], [$lower xMax]) > max([$upper xMin], [$lower xMin])} {
+        set gap [expr {double([$upper yMin] - [$lower yMax]) / $dbu}]
+        if {$gap < $stack_gap} {
+          error [format "%s and %s leave %.2f um between them, at least %.2f um needed" $south $north $gap $stack_gap]
+        }
+        puts [format "macros: %.2f um between %s and %s" $gap $south $north]
+      }
+    }
+  }
+}
