@@ -113,6 +113,14 @@ File                               MD5
 ``build/layout_fast/final.def``    9a55d1cbfd6ec04af28ccb22c91bd6ab
 ================================== ================================
 
+After the record run the parts that the two macro scripts and the two pin
+scripts shared were moved into ``flow/memories.tcl`` and
+``flow/pins_south.tcl`` (6953a4f, db37b74). Each move reran the floorplans of
+release 1.0, release 1.1 and the derivative in the working tree, and each
+floorplan database came out byte for byte as before, so no later stage ran
+again and the four final DEFs kept the MD5 sums above and rec-1.2's. No clean
+clone rebuilt them after these moves.
+
 Record run
 ----------
 
