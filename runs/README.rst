@@ -47,6 +47,7 @@ rec-1.2  fa43aab      65         GDS, sign-off    +47.1     0         +9.3      
 ci-14    6cda2d8      65         CI, stopped      n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-15    291146a      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-16    6953a4f      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-17    db37b74      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -133,4 +134,6 @@ record run, which took every core, and was stopped after an hour without a
 verdict. ci-15 passed in 1,019 s beside the record run's last single-threaded
 gate-level runs, the base's mutant check taking 1,017 s of it, and ci-16, after
 the layout scripts' shared parts were moved into files of their own, passed
-in 1,241 s with the machine to itself, the mutant check taking 1,238 s.
+in 1,241 s with the machine to itself, the mutant check taking 1,238 s;
+ci-17, after the macro scripts' last shared checks moved, passed in 1,233 s,
+the mutant check taking 1,230 s.

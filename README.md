@@ -198,9 +198,10 @@ Closed:
   (1,019 s) in a clean clone at commit 291146a with an empty HOME (ci-15),
   beside the last single-threaded gate-level runs of the derivative's record
   run (load 3.0 at its start on 15 cores), and in 20.7 minutes (1,241 s) at
-  commit 6953a4f with the machine to itself (ci-16, load 1.7 at its start).
-  The base's mutant check took 1,017 s and 1,238 s of them, and the
-  derivative's lane finished inside it both times.
+  commit 6953a4f and 20.6 minutes (1,233 s) at commit db37b74, each with the
+  machine to itself (ci-16, ci-17). The base's mutant check took 1,017 s,
+  1,238 s and 1,230 s of them, and the derivative's lane finished inside it
+  each time.
 - The ECO revision: patches, ECO stage on the routed base, its views, the
   proofs, and SIGNOFF PASS in its first whole run (`runs/eco_full_pass.rst`),
   whose figures stand in `runs/signoff.csv` beside the base's.
