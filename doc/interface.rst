@@ -116,7 +116,7 @@ Ports
      - out
      - 32
      - pclk
-     - 0
+     - undefined
      - Read data
    * - ``apb_pready``
      - out
@@ -128,7 +128,7 @@ Ports
      - out
      - 1
      - pclk
-     - 0
+     - undefined
      - Error response for an unmapped address
    * - ``irq``
      - out
@@ -156,10 +156,11 @@ Ports
      - Scan chain outputs, meaningful in shift only
 
 vout_* are 0 from the first pix_clk rising edge after pix_rst_n falls.
-apb_pready falls together with presetn, without waiting for a clock edge.
-apb_prdata, apb_pslverr and irq take their reset values by the third pclk
-rising edge after presetn falls. The APB protocol signal PPROT is not used and
-is not a port.
+apb_pready falls together with presetn, without waiting for a clock edge. irq
+takes its reset value by the third pclk rising edge after presetn falls.
+apb_prdata and apb_pslverr are undefined in reset, because they are defined
+only in the cycle in which a transfer completes. The APB protocol signal PPROT
+is not used and is not a port.
 
 
 Pixel interface
@@ -196,8 +197,8 @@ cases:
   pclk cycles once per frame start.
 
 A transfer whose access phase meets a low apb_pready waits and completes when
-apb_pready rises. The hold of a configuration transfer begins only in a cycle
-without an access phase.
+apb_pready rises. The hold can begin in any cycle, the first cycle of an
+access phase included, and that transfer then waits.
 
 apb_prdata and apb_pslverr are valid in the cycle in which a transfer
 completes. apb_pslverr is 1 for an access to an unmapped address, which then
@@ -476,9 +477,9 @@ FRAME_COUNT (0x024)
      - Frame starts since the pixel-domain reset, counted modulo 2^32.
 
 The count is captured when the pclk side acknowledges a configuration
-transfer, held or not, and includes the frame start of that transfer. The
-first transfer after a pixel reset therefore gives 1. A missed transfer does
-not update it.
+transfer, held or not. The count is that of frame starts up to and including
+the frame start of that transfer. The first transfer after a pixel reset
+therefore gives 1. A missed transfer does not update it.
 
 HEAT_POINT[i] and GAIN_POINT[i] (0x400, 0x800)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,9 +544,10 @@ are given in the Quire-IRC specification, section Resets.
 Status events are masked around each reset. An event raised while presetn is
 low is not reported, and an event raised 10 or more pclk cycles after both
 resets are high is reported. An event raised in between may be reported or
-not. Frame starts follow a similar rule. A frame start while presetn is low is
-a missed transfer, a frame start 8 or more pclk cycles after both resets are
-high is transferred, and one in between may be either.
+not. An event raised less than 7 pclk cycles before either reset falls may be
+reported or not. Frame starts follow a similar rule. A frame start while
+presetn is low is a missed transfer, a frame start 8 or more pclk cycles after
+both resets are high is transferred, and one in between may be either.
 
 
 Meeting requests
@@ -613,7 +615,7 @@ First DE and the blanking sequence
        - Lines 1 and later
      * - 0 to 31
        - Abandoned, SEQ_ABANDONED
-       - Unspecified gains
+       - Unspecified gains and residues
        - Old map
      * - 32 to 10,815
        - Abandoned, SEQ_ABANDONED
@@ -623,11 +625,11 @@ First DE and the blanking sequence
        - Completes, SEQ_DONE
        - Old map
        - New map
-     * - 12,577 to 12,608
+     * - 12,577 to 12,607
        - Completes, SEQ_DONE
        - Unspecified gains
        - New map
-     * - 12,609 and later
+     * - 12,608 and later
        - Completes, SEQ_DONE
        - New map
        - New map

@@ -264,7 +264,8 @@ and has 14-bit points. For an input x::
 
 The difference is signed and ``>>>`` is an arithmetic shift, so the quotient
 rounds toward minus infinity. The result lies between P[i] and P[i + 1]. The
-segments cover the whole input range, and each point can be reached.
+segments cover the whole input range, and every point but P[N - 1] is
+reached, at x = i 2^s.
 
 Directional scans
 ~~~~~~~~~~~~~~~~~
@@ -430,7 +431,8 @@ frame start:
 - every line but the first follows at least 32 cycles with DE low after the
   last DE cycle of the line before.
 
-A VSYNC rise while DE is high ends the line there and makes the frame illegal.
+A VSYNC rise with DE high makes that pair the first of line 0. A line that
+was running ends in the cycle before, and its frame is illegal.
 The sequence runs only after a legal frame (section `Blanking sequence`_).
 
 The source must also place the first DE of a frame at cycle 16,384 or later.
@@ -449,9 +451,9 @@ Blanking sequence
 -----------------
 
 The map sequencer runs once per frame, after a frame start, on the statistics
-of the frame that has just ended. It runs when that frame is legal and the
-shadow of SEQ_EN is set, and it uses the configuration copied at this frame
-start, which is in place by cycle 256. Each pass has a fixed slot in cycles of
+of the frame that has just ended. It runs when that frame is legal and SEQ_EN,
+as copied at this frame start, is set. It uses the configuration of that copy,
+which is in place by cycle 256. Each pass has a fixed slot in cycles of
 the frame.
 
 .. list-table::
@@ -506,16 +508,18 @@ and line 0 is filled again if no DE has come yet.
 
 A sequence is abandoned when a DE is sampled in cycles 0 to 10,815 of its
 frame, that is, before pass 6 starts. It stops at once, writes nothing more,
-and raises an abandoned event. The history, the gain map, the gain validity
-and L0 keep their values, so the frame uses the old map. Once pass 6 has
-started it completes, because its writes to zone row r stay far ahead of the
-raster's reads of that row.
+and raises an abandoned event. A DE before cycle 258, where the sequence is
+decided, abandons it there, and its event occurs in cycle 258. The history,
+the gain map, the gain validity and L0 keep their values, so the frame uses
+the old map. Once pass 6 has started it completes, because its writes to zone
+row r stay far ahead of the raster's reads of that row.
 
 A frame start while a sequence is still running can only follow an illegal
 frame. The running sequence stops as if abandoned. If it had not reached
 pass 6, an abandoned event is raised. If it was in pass 6, no event is raised
-and the history and gain maps are unspecified until the next sequence
-completes. The sequencer returns to idle in all cases.
+and the history and gain maps are unspecified until a sequence completes with
+L = 0, or the first after a pixel reset. The sequencer returns to idle in all
+cases.
 
 The fills have priority at the gain SRAM ports. With legal input, pass 6 and
 the fills never meet. With illegal line timing, a pass 6 write that meets a
@@ -548,7 +552,7 @@ gain state is held from one line to the next.
 A line whose first DE comes before its fill has finished has unspecified
 gains. That happens only when the horizontal blanking is shorter than 32
 cycles, when the first DE comes in cycles 0 to 31 of the frame, or when it
-comes in cycles 12,577 to 12,608 after a completed sequence. All other gains
+comes in cycles 12,577 to 12,607 after a completed sequence. All other gains
 are exact. A short horizontal blanking can also cut the residue buffer's
 write-back of the line before, so the output pixels from such a line to the
 next frame start are unspecified where their residues depend on it (with
@@ -566,9 +570,9 @@ loaded once per frame by a four-phase handshake:
 
 1. At the frame start the pixel side raises REQ, if its synchronized ACK is
    low and the previous transfer has finished.
-2. The pclk side synchronizes REQ, waits until no APB transfer is in its
-   access phase, captures the frame count, raises ACK and holds the bus with
-   apb_pready low.
+2. The pclk side synchronizes REQ, captures the frame count, raises ACK and
+   holds the bus with apb_pready low. A transfer that completes at the edge at
+   which ACK rises is written before the copy.
 3. The pixel side synchronizes ACK and, if it arrives within 256 cycles of the
    frame start, copies the registers into the shadows and drops REQ. If
    CTRL.HOLD is set at that moment, the shadows keep their values instead.

@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-26 07:55:48.832448940 +0000
-+++ b/doc/interface.rst	2026-12-26 07:56:02.613033954 +0000
-@@ -283,8 +283,8 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -284,8 +284,8 @@
  i >= CURVE_POINTS up to 0x7FC and 0xBFC, and 0xC00 to 0xFFC. Writes to ID and
  FRAME_COUNT are ignored without an error.
  
@@ -12,7 +12,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  reach the pixel domain at the next frame start through the configuration
  transfer. To change several of them in the same frame, such as the points of
  a curve, software sets CTRL.HOLD, writes the registers and then clears HOLD.
-@@ -344,10 +344,11 @@
+@@ -345,10 +345,11 @@
       - Run the blanking sequence after a legal frame.
     * - 3
       - BLACK_EN
@@ -27,7 +27,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 4
       - HOLD
       - RW
-@@ -360,6 +361,11 @@
+@@ -361,6 +362,11 @@
       - 0
       -
  
@@ -39,7 +39,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  STATUS (0x008)
  ~~~~~~~~~~~~~~
  
-@@ -635,5 +641,6 @@
+@@ -637,5 +643,6 @@
    When no sequence runs, the frame uses the map as it stands and only a first
    DE in cycles 0 to 31 leaves line 0 with unspecified gains. Pixels sampled in
    cycles 0 to 255 of a frame may use the enables of CTRL from before or after
@@ -49,8 +49,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  residues that they store and pass on alike. A frame start during a running
 +  sequence is given in the Quire-IRC specification, section Blanking sequence.
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-26 07:55:48.832318456 +0000
-+++ b/doc/plan.rst	2026-12-26 07:55:59.911751509 +0000
+--- a/doc/plan.rst
++++ b/doc/plan.rst
 @@ -189,7 +189,8 @@
       - Work
     * - 1
@@ -85,7 +85,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  
  Arithmetic
-@@ -402,9 +408,34 @@
+@@ -403,9 +409,34 @@
  outputs saturate at 1023, which the carry and gains above unity can reach.
  
  In the base revision the black-level bit of CTRL is reserved and has no
@@ -123,7 +123,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  
  Input timing and frames
-@@ -561,8 +592,9 @@
+@@ -565,8 +596,9 @@
  ----------------------
  
  The programming registers live in the pclk domain. Their pixel-domain
@@ -135,7 +135,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  1. At the frame start the pixel side raises REQ, if its synchronized ACK is
     low and the previous transfer has finished.
-@@ -1059,6 +1091,18 @@
+@@ -1063,6 +1095,18 @@
  density, so that new cells land beside the loop. The black-level bit is
  reserved in the base register map.
  
@@ -154,7 +154,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  The routed base database and its clock tree are frozen. The ECO adds or moves
  at most 400 instances, its new flops join existing clock leaves and scan
  chains, and it is a scripted stage on the routed base database. The base RTL
-@@ -1067,4 +1111,5 @@
+@@ -1071,4 +1115,5 @@
  changed RTL and signed off to the same targets.
  
  Any restructuring of the diffusion loop after RTL freeze stays cycle-exact and
