@@ -1,6 +1,6 @@
 diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
---- a/tb/irc_model_pkg.sv	2026-12-26 12:26:28.520190890 +0000
-+++ b/tb/irc_model_pkg.sv	2026-12-26 12:26:28.525531575 +0000
+--- a/tb/irc_model_pkg.sv
++++ b/tb/irc_model_pkg.sv
 @@ -31,6 +31,7 @@
      bit comp_en;
      bit dither_en;
@@ -152,8 +152,8 @@ diff -ruN a/tb/irc_model_pkg.sv b/tb/irc_model_pkg.sv
        if (x < PANEL_WIDTH) begin
          residue_known[current_side][x] = left_known;
 diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
---- a/tb/quire_irc_tb.sv	2026-12-26 12:26:28.520851470 +0000
-+++ b/tb/quire_irc_tb.sv	2026-12-26 12:26:28.525350847 +0000
+--- a/tb/quire_irc_tb.sv
++++ b/tb/quire_irc_tb.sv
 @@ -25,6 +25,7 @@
    localparam int HOT = 3;
    localparam int EXTREME = 4;
@@ -230,7 +230,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
        "workload": run_workload();
        "registers": run_registers();
        "reset_pixel": run_reset_pixel();
-@@ -2438,6 +2449,535 @@
+@@ -2644,6 +2655,535 @@
      settle_status();
      read_all_registers();
    endtask

@@ -1718,6 +1718,9 @@ module quire_irc_tb;
       fail("IRQ stays high after XFER_MISSED was cleared");
     apb_read_check(A_FRAME_COUNT);
     read_all_registers();
+
+    // status event pairs
+    status_pairs();
   endtask
 
   // pixel-domain reset alone
@@ -1800,6 +1803,9 @@ module quire_irc_tb;
     wait_stream_done();
     settle_status();
     read_all_registers();
+
+    // pixel reset before a grant
+    count_reset();
   endtask
 
   // APB reset alone
@@ -2161,6 +2167,206 @@ module quire_irc_tb;
     wait_stream_done();
     settle_status();
     read_all_registers();
+  endtask
+
+  // two status events of one kind a few cycles apart, at every phase of pclk, with DE low throughout
+
+  task automatic status_pairs();
+    int phases = int'($ceil(PCLK_PERIOD / period_ns));
+    longint pair_cycle;
+    bit [31:0] data;
+    bit seen;
+    int reported;
+    string lost;
+    push_idle(700);
+
+    // geometry errors at F and F + d, each frame start ending a frame without lines
+    reported = 0;
+    lost = "";
+    for (int d = 2; d <= 9; d++) begin
+      for (int phase = 0; phase < phases; phase++) begin
+        // pushed on a pclk edge, so that cycle F has a known phase to pclk
+        wait_stream_done();
+        @(posedge pclk);
+        pair_cycle = pix_cycle + 2 + 300 + phase;
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(300 + phase);
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(d - 1);
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(300);
+
+        // frame start at cycle 0 reported, then STATUS cleared
+        wait_pix(100);
+        apb_write(A_IRQ_EN, 32'h8);
+        apb_write(A_STATUS, 32'hF);
+        apb_read_check(A_STATUS);
+
+        // the frame start at F + d finds the transfer of F unfinished, so it is also a missed transfer,
+        // which may be reported at once, ahead of the status record's event after cycle 256
+        if (pix_cycle >= pair_cycle)
+          bench_error("status_pairs: STATUS not cleared before the frame start at F");
+        while (pix_cycle < pair_cycle)
+          @(pix_tick);
+        if (port_fs_time != $realtime)
+          bench_error("status_pairs: no frame start at cycle F");
+        if (irq !== 1'b0)
+          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, irq high before the first", d, phase));
+        #(period_ns);
+        fs_plan = FS_NO_COPY;
+        st_event(ST_MISSED, $realtime, 1'b0);
+
+        // STATUS set by the seventh pclk edge after cycle F, so irq is high after the eighth
+        #(period_ns / 2.0 + 0.01);
+        repeat (8)
+          @(posedge pclk);
+        #(1.0);
+        seen = irq === 1'b1;
+        if (!seen)
+          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, irq low 8 pclk cycles after the first", d, phase));
+        wait_pclk(12);
+        apb_read(A_STATUS, data);
+        if (!data[ST_GEOM])
+          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, STATUS reads 0x%08h without GEOM_ERROR", d, phase, data));
+        if (seen && data[ST_GEOM])
+          reported++;
+        else
+          lost = {lost, $sformatf(" %0d/%0d", d, phase)};
+      end
+    end
+    $display("status_pairs: %0d of %0d geometry error pairs reported in time%s", reported, 8 * phases, lost == "" ? "" : {", lost at gap/phase", lost});
+    #(STATUS_LATENCY + 300.0);
+    apb_read_check(A_STATUS);
+
+    // missed transfers at F + 2 and F + 2 + d, both frame starts finding the transfer of F unfinished
+    reported = 0;
+    lost = "";
+    for (int d = 2; d <= 9; d++) begin
+      for (int phase = 0; phase < phases; phase++) begin
+        wait_stream_done();
+        @(posedge pclk);
+        pair_cycle = pix_cycle + 2 + 300 + phase;
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(300 + phase);
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(1);
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(d - 1);
+        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+        push_idle(400);
+
+        wait_pix(100);
+        apb_write(A_IRQ_EN, 32'h4);
+        apb_write(A_STATUS, 32'hF);
+        apb_read_check(A_STATUS);
+
+        if (pix_cycle >= pair_cycle)
+          bench_error("status_pairs: STATUS not cleared before the frame start at F");
+        while (pix_cycle < pair_cycle)
+          @(pix_tick);
+        if (port_fs_time != $realtime)
+          bench_error("status_pairs: no frame start at cycle F");
+        if (irq !== 1'b0)
+          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, irq high before the first", d, phase));
+        #(period_ns);
+        fs_plan = FS_NO_COPY;
+        st_event(ST_MISSED, $realtime, 1'b0);
+        #(2.0 * period_ns);
+        fs_plan = FS_NO_COPY;
+
+        // each is reported by cycle 256 of its frame, so irq is high 8 pclk edges after cycle F + 258 + d
+        #(real'(d + 256) * period_ns + period_ns / 2.0 + 0.01);
+        repeat (8)
+          @(posedge pclk);
+        #(1.0);
+        seen = irq === 1'b1;
+        if (!seen)
+          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, irq low 8 pclk cycles after cycle 256 of the later frame", d, phase));
+        apb_read(A_STATUS, data);
+        if (!data[ST_MISSED])
+          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, STATUS reads 0x%08h without XFER_MISSED", d, phase, data));
+        if (seen && data[ST_MISSED])
+          reported++;
+        else
+          lost = {lost, $sformatf(" %0d/%0d", d, phase)};
+      end
+    end
+    $display("status_pairs: %0d of %0d missed transfer pairs reported in time%s", reported, 8 * phases, lost == "" ? "" : {", lost at gap/phase", lost});
+    #(STATUS_LATENCY + 300.0);
+    apb_read_check(A_STATUS);
+
+    // frames with lines, so that outputs are compared
+    push_frame(2, 300, 40, 400, NOISE, 1);
+    push_frame(2, 300, 40, 400, NOISE, 2);
+    push_idle(300);
+    wait_stream_done();
+    settle_status();
+  endtask
+
+  // pixel reset after a frame start and before the grant of its transfer
+
+  task automatic count_reset();
+    int fs_mark;
+    longint fs_cycle;
+    int holds_before;
+    int fall;
+    int granted = 0;
+    bit [31:0] expected;
+    bit [31:0] data;
+    pixel_reset(MIN_RESET_NS);
+    settle_status();
+    apb_write(A_IRQ_EN, 32'hF);
+    for (int n = 0; n <= 20; n++) begin
+      // two frame starts 401 cycles apart, both transferred, then the third at F
+      fs_mark = new_mark();
+      push_idle(700);
+      push_frame_start(100);
+      push_line(0, 100, 40, NOISE, n);
+      push_line(1, 100, 40, NOISE, n);
+      push_idle(21);
+      push_frame_start(401, fs_mark);
+      push_frame_start(401);
+      push_idle(400);
+      wait_mark(fs_mark);
+      fs_cycle = gen_mark_cycle + 401;
+      #(200.0);
+      apb_read(A_FRAME_COUNT, data);
+      if (data != 32'd2)
+        fail($sformatf("count_reset: FRAME_COUNT reads %0d after two transferred frame starts, expected 2", data));
+
+      // pix_rst_n falls in cycle F + n, and a bus hold shows that the transfer was granted
+      while (pix_cycle < fs_cycle + n - 1)
+        @(pix_tick);
+      holds_before = holds_seen;
+      fork
+        pixel_reset(MIN_RESET_NS);
+        begin
+          while (!pix_in_reset)
+            @(pix_tick);
+          wait_pclk(6);
+          apb_read(A_FRAME_COUNT, data);
+          expected = (holds_seen != holds_before) ? 32'd3 : 32'd2;
+          if (data != expected)
+            fail($sformatf("count_reset: pix_rst_n low from cycle F + %0d, bus holds seen %0d, FRAME_COUNT reads %0d in the reset, expected %0d", n, holds_seen - holds_before, data, expected));
+        end
+      join
+      fall = int'((pix_reset_time - port_fs_time) / period_ns) - 1;
+      if (fall != n)
+        bench_error($sformatf("count_reset: pix_rst_n fell in cycle F + %0d, planned for F + %0d", fall, n));
+      if (holds_seen - holds_before > 1)
+        fail($sformatf("count_reset: pix_rst_n low from cycle F + %0d, %0d bus holds for one frame start", n, holds_seen - holds_before));
+
+      // the count is kept through the reset
+      apb_read(A_FRAME_COUNT, data);
+      if (data != expected)
+        fail($sformatf("count_reset: pix_rst_n low from cycle F + %0d, FRAME_COUNT reads %0d after the release, expected %0d", n, data, expected));
+      if (expected == 32'd3)
+        granted++;
+      settle_status();
+    end
+    $display("count_reset: %0d of 21 transfers granted after the pixel reset fell", granted);
+    if (granted == 0)
+      fail("count_reset: no transfer was granted, so the run shows nothing");
   endtask
 
   // geometry errors
