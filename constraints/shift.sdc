@@ -56,19 +56,20 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslv
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {pix_rst_n presetn}]
 set_false_path -hold -from [get_ports {pix_rst_n presetn}]
 
-# configuration request, acknowledge and status toggles
+# configuration request, acknowledge and status event counts
 # these start at the other domain's registers rather than at its clock, so that the
 # scan ports, which carry input delays on both clocks, keep their own budgets
 # the two clocks stay asynchronous in this mode, and each of these enters a
 # two-flop synchronizer, so the path is bounded and its hold check is left out
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pix_clk] -to [get_cells {u_cfg_xfer.u_request_sync.meta* u_cfg_xfer.u_toggle_sync.meta*}]
-set_false_path -hold -from [all_registers -clock pix_clk] -to [get_cells {u_cfg_xfer.u_request_sync.meta* u_cfg_xfer.u_toggle_sync.meta*}]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pix_clk] -to [get_cells {u_cfg_xfer.u_request_sync.meta* u_cfg_xfer.u_count_sync.meta*}]
+set_false_path -hold -from [all_registers -clock pix_clk] -to [get_cells {u_cfg_xfer.u_request_sync.meta* u_cfg_xfer.u_count_sync.meta*}]
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_cells u_cfg_xfer.u_ack_sync.meta*]
 set_false_path -hold -from [all_registers -clock pclk] -to [get_cells u_cfg_xfer.u_ack_sync.meta*]
 
 # shadow copy and frame count
 # the programming registers are held by the acknowledge while the shadows load, and
-# the offered frame count is held by the request while pclk captures it
+# the offered frame count, loaded as the request rises and not cleared by the pixel
+# reset, holds until the next request while pclk captures it
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_cells {u_cfg_xfer.cfg_* u_cfg_xfer.hold_copy*}]
 set_false_path -hold -from [all_registers -clock pclk] -to [get_cells {u_cfg_xfer.cfg_* u_cfg_xfer.hold_copy*}]
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pix_clk] -to [get_cells u_cfg_xfer.apb_frame_count*]

@@ -580,6 +580,9 @@ loaded once per frame by a four-phase handshake:
 
 The registers cannot change while ACK is high, so the copy is a qualified
 crossing with its data held stable for the two synchronizer stages of ACK.
+The frame count that the pclk side captures is loaded as REQ rises and is not
+cleared by the pixel reset. It is therefore stable at a grant that comes after
+a pixel reset has dropped REQ, while the synchronized REQ is still high.
 
 If ACK does not arrive within 256 cycles, the pixel side drops REQ without
 copying, keeps its shadows and raises a missed-transfer event. The sequence
@@ -590,13 +593,17 @@ request that it has seen rise after its reset. A request raised while the APB
 domain was in reset is therefore always missed.
 
 Status events of the pixel domain (sequence done, sequence abandoned, transfer
-missed, geometry error) cross as toggles through ``irc_sync`` and two further
-stages into sticky STATUS bits. The pclk side sees the pixel reset through a
-reset synchronizer and an ``irc_sync``, two stages fewer than the toggles, so
-the mask of a pixel reset always arrives before a toggle that the reset has
-cleared. Toggle changes are ignored while either domain is in reset and for
-4 pclk cycles after, so that a reset alone never reports an event that did not
-happen.
+missed, geometry error) each advance a four-bit Gray count, which crosses
+through ``irc_sync`` and two further stages. The pclk side sets the kind's
+sticky STATUS bit in each cycle in which the count differs from that of the
+cycle before, so events closer together than a pclk period are reported
+together and none is lost. A count changes one bit per event, at most once a
+pixel cycle and so at most 13 times in a pclk period, and repeats only after
+16 events. The pclk side sees the pixel reset through a reset synchronizer
+and an ``irc_sync``, two stages fewer than the counts, so the mask of a pixel
+reset always arrives before a count that the reset has cleared. Count changes
+are ignored while either domain is in reset and for 4 pclk cycles after, so
+that a reset alone never reports an event that did not happen.
 
 
 Memories
@@ -858,8 +865,8 @@ each reset, with both clocks running, is:
        through the pixel side's synchronizer, 3 pix_clk cycles.
      - 3 pclk + 3 pix_clk, 33 ns
 
-The status toggles add no length. A toggle cleared by the pixel reset needs
-four pclk stages to arrive, the mask two, and the mask stays on for 4 pclk
+The status event counts add no length. A count cleared by the pixel reset
+needs four pclk stages to arrive, the mask two, and the mask stays on for 4 pclk
 cycles after the APB view of the reset ends.
 
 The minimum length of each reset, alone or with the other, is 32 pclk cycles

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/irc_apb_regs.sv b/rtl/irc_apb_regs.sv
---- a/rtl/irc_apb_regs.sv	2026-12-26 07:13:09.638557221 +0000
-+++ b/rtl/irc_apb_regs.sv	2026-12-26 07:13:24.208748771 +0000
+--- a/rtl/irc_apb_regs.sv
++++ b/rtl/irc_apb_regs.sv
 @@ -24,6 +24,7 @@
    output logic                                 reg_comp_en,
    output logic                                 reg_dither_en,
@@ -33,8 +33,8 @@ diff -ruN a/rtl/irc_apb_regs.sv b/rtl/irc_apb_regs.sv
            WORD_IRQ_EN: read_data = {28'd0, irq_en};
            WORD_DECAY: read_data = {24'd0, reg_decay};
 diff -ruN a/rtl/irc_cfg_xfer.sv b/rtl/irc_cfg_xfer.sv
---- a/rtl/irc_cfg_xfer.sv	2026-12-26 07:13:09.638640255 +0000
-+++ b/rtl/irc_cfg_xfer.sv	2026-12-26 07:13:16.833334846 +0000
+--- a/rtl/irc_cfg_xfer.sv
++++ b/rtl/irc_cfg_xfer.sv
 @@ -33,6 +33,7 @@
    input  logic                                 reg_comp_en,
    input  logic                                 reg_dither_en,
@@ -43,7 +43,7 @@ diff -ruN a/rtl/irc_cfg_xfer.sv b/rtl/irc_cfg_xfer.sv
    input  logic                                 reg_hold,
    input  logic [7:0]                           reg_decay,
    input  logic [8:0]                           reg_w_centre,
-@@ -187,6 +188,7 @@
+@@ -185,6 +186,7 @@
        cfg_comp_en <= 1'b0;
        cfg_dither_en <= 1'b1;
        cfg_seq_en <= 1'b1;
@@ -51,7 +51,7 @@ diff -ruN a/rtl/irc_cfg_xfer.sv b/rtl/irc_cfg_xfer.sv
        cfg_decay <= '0;
        cfg_w_centre <= 9'd256;
        cfg_w_edge <= '0;
-@@ -196,6 +198,7 @@
+@@ -194,6 +196,7 @@
        cfg_comp_en <= reg_comp_en;
        cfg_dither_en <= reg_dither_en;
        cfg_seq_en <= reg_seq_en;
@@ -59,19 +59,19 @@ diff -ruN a/rtl/irc_cfg_xfer.sv b/rtl/irc_cfg_xfer.sv
        cfg_decay <= reg_decay;
        cfg_w_centre <= reg_w_centre;
        cfg_w_edge <= reg_w_edge;
-@@ -220,9 +223,6 @@
+@@ -218,9 +221,6 @@
      end
    end
  
 -  // black-level handling is reserved in this revision
 -  assign cfg_black_en = 1'b0;
 -
-   // pixel side: event toggles
-   logic [3:0] toggles;
-   logic [3:0] events;
+   // pixel side: event counts
+   // each event kind advances a gray count, so that events closer together than a pclk
+   // period still change what the pclk side samples. one kind has at most one event a
 diff -ruN a/rtl/irc_dither.sv b/rtl/irc_dither.sv
---- a/rtl/irc_dither.sv	2026-12-26 07:13:09.638783407 +0000
-+++ b/rtl/irc_dither.sv	2026-12-26 07:13:29.785282661 +0000
+--- a/rtl/irc_dither.sv
++++ b/rtl/irc_dither.sv
 @@ -6,8 +6,11 @@
    input  logic         test_en,
  
@@ -163,8 +163,8 @@ diff -ruN a/rtl/irc_dither.sv b/rtl/irc_dither.sv
    end
  
 diff -ruN a/rtl/quire_irc.sv b/rtl/quire_irc.sv
---- a/rtl/quire_irc.sv	2026-12-26 07:13:09.639391980 +0000
-+++ b/rtl/quire_irc.sv	2026-12-26 07:13:16.833560611 +0000
+--- a/rtl/quire_irc.sv
++++ b/rtl/quire_irc.sv
 @@ -300,6 +300,7 @@
    logic reg_comp_en;
    logic reg_dither_en;

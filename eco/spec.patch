@@ -135,7 +135,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  1. At the frame start the pixel side raises REQ, if its synchronized ACK is
     low and the previous transfer has finished.
-@@ -1063,6 +1095,18 @@
+@@ -1070,6 +1102,18 @@
  density, so that new cells land beside the loop. The black-level bit is
  reserved in the base register map.
  
@@ -154,7 +154,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  The routed base database and its clock tree are frozen. The ECO adds or moves
  at most 400 instances, its new flops join existing clock leaves and scan
  chains, and it is a scripted stage on the routed base database. The base RTL
-@@ -1071,4 +1115,5 @@
+@@ -1078,4 +1122,5 @@
  changed RTL and signed off to the same targets.
  
  Any restructuring of the diffusion loop after RTL freeze stays cycle-exact and

@@ -135,7 +135,7 @@ module irc_cfg_xfer
 
   irc_clock_gate u_offer_gate (
     .clk(clk),
-    .enable(rst | raise),
+    .enable(raise),
     .test_enable(test_en),
     .gated_clk(offer_clk)
   );
@@ -148,12 +148,10 @@ module irc_cfg_xfer
     end
   end
 
+  // no reset: a pixel reset must not change the value while the pclk side may still
+  // grant the request, and every request is raised together with a new value
   always_ff @(posedge offer_clk) begin
-    if (rst) begin
-      frame_count_offered <= '0;
-    end else begin
-      frame_count_offered <= frame_count_next;
-    end
+    frame_count_offered <= frame_count_next;
   end
 
   // shadows, loaded from registers held stable by the acknowledge
@@ -223,24 +221,43 @@ module irc_cfg_xfer
   // black-level handling is reserved in this revision
   assign cfg_black_en = 1'b0;
 
-  // pixel side: event toggles
-  logic [3:0] toggles;
+  // pixel side: event counts
+  // each event kind advances a gray count, so that events closer together than a pclk
+  // period still change what the pclk side samples. one kind has at most one event a
+  // pix_clk cycle, at most 13 pix_clk edges fall in a pclk period, and four bits
+  // repeat only after 16 events
+  localparam int COUNT_BITS = 4;
+
   logic [3:0] events;
+  logic [3:0][COUNT_BITS-1:0] event_counts;
 
   assign events = {ev_geom_error, missed, ev_seq_abandoned, ev_seq_done};
 
+  function automatic logic [COUNT_BITS-1:0] gray_increment(logic [COUNT_BITS-1:0] gray);
+    logic [COUNT_BITS-1:0] binary;
+    for (int i = 0; i < COUNT_BITS; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+    binary = binary + COUNT_BITS'(1);
+    return binary ^ (binary >> 1);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      toggles <= '0;
+      event_counts <= '0;
     end else begin
-      toggles <= toggles ^ events;
+      for (int kind = 0; kind < 4; kind++) begin
+        if (events[kind]) begin
+          event_counts[kind] <= gray_increment(event_counts[kind]);
+        end
+      end
     end
   end
 
   // pclk side: synchronizers
   logic request_sync;
   logic pix_running;
-  logic [3:0] toggles_sync;
+  logic [3:0][COUNT_BITS-1:0] counts_sync;
 
   irc_sync u_request_sync (
     .clk(pclk),
@@ -257,12 +274,12 @@ module irc_cfg_xfer
   );
 
   irc_sync #(
-    .WIDTH(4)
-  ) u_toggle_sync (
+    .WIDTH(4 * COUNT_BITS)
+  ) u_count_sync (
     .clk(pclk),
     .rst(apb_rst),
-    .d(toggles),
-    .q(toggles_sync)
+    .d(event_counts),
+    .q(counts_sync)
   );
 
   // pclk side: acknowledge, which also holds the bus
@@ -313,24 +330,31 @@ module irc_cfg_xfer
   end
 
   // pclk side: status events
-  // the toggles pass two stages more than the pixel reset indication, so a
-  // toggle cleared by a pixel reset always arrives while the events are masked
-  logic [1:0][3:0] toggles_late;
-  logic [3:0] toggles_seen;
+  // the counts pass two stages more than the pixel reset indication, so a count
+  // cleared by a pixel reset always arrives while the events are masked
+  logic [1:0][3:0][COUNT_BITS-1:0] counts_late;
+  logic [3:0][COUNT_BITS-1:0] counts_seen;
+  logic [3:0] counts_changed;
   logic [2:0] holdoff;
   logic masked;
 
+  always_comb begin
+    for (int kind = 0; kind < 4; kind++) begin
+      counts_changed[kind] = counts_late[1][kind] != counts_seen[kind];
+    end
+  end
+
   assign masked = ~pix_running | (holdoff != 3'd0);
-  assign apb_status_set = masked ? 4'd0 : (toggles_late[1] ^ toggles_seen);
+  assign apb_status_set = masked ? 4'd0 : counts_changed;
 
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
-      toggles_late <= '0;
-      toggles_seen <= '0;
+      counts_late <= '0;
+      counts_seen <= '0;
       holdoff <= 3'(HOLDOFF_CYCLES);
     end else begin
-      toggles_late <= {toggles_late[0], toggles_sync};
-      toggles_seen <= toggles_late[1];
+      counts_late <= {counts_late[0], counts_sync};
+      counts_seen <= counts_late[1];
       if (!pix_running) begin
         holdoff <= 3'(HOLDOFF_CYCLES);
       end else if (holdoff != 3'd0) begin

@@ -76,8 +76,8 @@ reason = "configuration acknowledge level from the APB domain, held until the re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_xfer.toggles*"]
-reason = "status events cross as toggles, one level change per event, spaced far wider than the synchronizer"
+from = ["u_cfg_xfer.event_counts*"]
+reason = "each status event kind crosses as a four-bit gray count that changes one bit per event; changes of one count are at least a pixel period apart, and at most 13 fall in a pclk period, fewer than the 16 after which a count repeats"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,7 +87,7 @@ reason = "programming registers are held while the acknowledge is high, and the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_xfer.frame_count_offered*"]
-reason = "the frame count is loaded before the request rises and held while it is high; the APB copy loads through a clock gate enabled from the synchronized request"
+reason = "the frame count is loaded as the request rises and is not cleared by the pixel reset; it changes only at the next request, which follows the fall of the acknowledge, a pixel reset of at least 32 pclk cycles or a time-out of 256 pixel cycles without a grant, so it is stable whenever the synchronized request can grant; the APB copy loads through a clock gate enabled from the grant"
 
 [[allow]]
 what = "unread_input"
