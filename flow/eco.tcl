@@ -424,15 +424,34 @@ connect_d $black_en [copy_gate [[driver_of [net_of $comp_en D]] getInst] \
   [list [net_of $comp_en QN] [net_of $black_en QN] {*}$write_data] black_en_load [location $comp_en]]
 
 # read back at bit 3: the CTRL select is the term that pairs with bit 0's register in bit 0's read
+# the term can sit behind buffers and inverter pairs
 set read_term NULL
+set read_parity 0
 set read_cone [fanin_cells [net_of [register u_apb_regs.apb_prdata\[0\]] D]]
-foreach iterm [[net_of $comp_en QN] getITerms] {
-  if {[$iterm isInputSignal] && [dict exists $read_cone [$iterm getInst]]} {
-    set read_term $iterm
+set frontier [list [list [net_of $comp_en QN] 0]]
+while {[llength $frontier]} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![dict exists $read_cone [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      switch [kind $inst] {
+        buffer {lappend next [list [net_of $inst Y] $parity]}
+        inverter {lappend next [list [net_of $inst Y] [expr {1 - $parity}]]}
+        default {
+          set read_term $iterm
+          set read_parity $parity
+        }
+      }
+    }
   }
+  set frontier $next
 }
-if {$read_term eq "NULL"} {
-  error "bit 0 of CTRL is not read back through its register's output"
+if {$read_term eq "NULL" || $read_parity != 0} {
+  error "bit 0 of CTRL is not read back through its register's output, uninverted"
 }
 set group [string index [[$read_term getMTerm] getName] 0]
 set partners {}
