@@ -228,8 +228,10 @@ Bit clear against the freeze commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repository has no freeze tag. The reference is the RTL taken from
-commit 5334db3, which signoff/rtl_freeze records as RTL freeze and whose
-rtl/ files equal those of the current tree. The implementation is the
+commit 682a3b2, which signoff/rtl_freeze records as RTL freeze and whose
+rtl/ files equal those of the current tree. Its RTL differs from that of the
+first freeze, commit 5334db3, only in ``irc_cfg_xfer.sv``, whose configuration
+transfer was mended after it. The implementation is the
 patched copy with the assignments of ``reg_black_en`` and ``cfg_black_en``
 replaced by the base's constant 0, and the proof fails unless exactly those
 lines change. Both sides are read through synthesis, with scan_en held at 0.

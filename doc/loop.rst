@@ -69,8 +69,10 @@ not what limits the clock.
 Proofs
 ------
 
-The loop is cycle-exact against the RTL frozen at commit 5334db3
-(``signoff/rtl_freeze``), and three checks keep it so:
+The loop is cycle-exact against the RTL first frozen at commit 5334db3. The
+freeze commit is now 682a3b2 (``signoff/rtl_freeze``), whose RTL differs from
+5334db3 only in ``irc_cfg_xfer.sv``, so its loop is the first frozen one.
+Three checks keep it so:
 
 * the sign-off command proves the routed netlist equal to the synthesized
   one register by register (``equiv``) and the netlist equal to the RTL

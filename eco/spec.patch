@@ -159,5 +159,5 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Any restructuring of the diffusion loop after RTL freeze stays cycle-exact and
 -is proved equivalent to the RTL at the freeze tag.
-+is proved equivalent to the RTL of the freeze commit, 5334db3, which
++is proved equivalent to the RTL of the freeze commit, 682a3b2, which
 +signoff/rtl_freeze records.

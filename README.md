@@ -30,7 +30,9 @@ passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). The base and ECO
 columns of the table below come from that run. Nothing of release 1.0 is
 pending: no check is waived or left unmet.
 
-RTL freeze is declared at commit 5334db3 (`signoff/rtl_freeze`), and the
+RTL freeze was declared at commit 5334db3 and, after the mend of the
+configuration transfer, again at commit 682a3b2 (`signoff/rtl_freeze`), whose
+RTL differs from 5334db3's only in `irc_cfg_xfer.sv`. The
 base revision's routed layout is the frozen start of the ECO revision, which
 adds the black-level enable at CTRL bit 3 as a scripted stage on the routed
 base (`flow/eco.tcl`), with its RTL, model, testbench and specification
