@@ -229,6 +229,32 @@ proc scan_only {iterm} {
   return 1
 }
 
+# loads of a net other than its scan link; a buffer that carries the scan link as well as other
+# loads (a hold buffer shared by both) is looked through, so that the link stays as it is
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [scan_only $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set link 0
+    if {[kind $inst] eq "buffer"} {
+      foreach load [[net_of $inst Y] getITerms] {
+        if {[$load isInputSignal] && [scan_only $load]} {
+          set link 1
+        }
+      }
+    }
+    if {$link} {
+      lappend loads {*}[functional_loads [net_of $inst Y]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # clock: the port, and the clock gate if any, behind a clock net
 proc clock_source {net} {
   set gate ""
@@ -611,12 +637,7 @@ foreach color {0 1 2} {
   foreach bit {0 1 2 3} {
     set flop [register u_dither.loop_residue\[$color\]\[$bit\]]
     set residue_n [net_of $flop QN]
-    set users {}
-    foreach iterm [$residue_n getITerms] {
-      if {[$iterm isInputSignal] && ![scan_only $iterm]} {
-        lappend users $iterm
-      }
-    }
+    set users [functional_loads $residue_n]
     set left_n [add_cell OR2x2 left_residue_n_${color}_$bit [list A $residue_n B $pass_n] [location $flop]]
     foreach iterm $users {
       reconnect $iterm $left_n

@@ -52,7 +52,7 @@ set width_for_utilization [expr {$core_target / $core_height}]
 set core_sites [expr {round(($width_for_aspect + $width_for_utilization) / 2.0 / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 
-# a grade that drops into an outline already on the chip gives its rows and sites
+# a layout whose outline is already fixed gives its rows and sites
 if {$::env(CORE_ROWS) ne ""} {
   set core_rows $::env(CORE_ROWS)
   set core_sites $::env(CORE_SITES)

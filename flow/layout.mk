@@ -14,9 +14,11 @@ PYTHON_EXE ?= python3
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 2.16
-export CORE_ROWS ?=
-export CORE_SITES ?=
-export PIN_PLACEMENT ?=
+# the outline and pins were fixed at RTL freeze: 540 rows of 4,072 sites (224.208 x 150.120 um)
+# and release 1.0's pin list, since the pin placer follows the netlist
+export CORE_ROWS ?= 540
+export CORE_SITES ?= 4072
+export PIN_PLACEMENT ?= $(FLOW_DIR)pins_release_1_0.tcl
 # a derivative with a macro plan of its own names its macro script and the channels west of its
 # macro columns, the pin list whose order its pin script keeps, and the plan that the floorplan
 # check holds it to (scripts/check_floorplan.py --plan); all are empty or release 1.0's by default

@@ -1,4 +1,4 @@
-# a grade that drops into an earlier layout's place takes its pins as listed
+# a layout whose pins are already fixed takes them as listed
 if {$::env(PIN_PLACEMENT) ne ""} {
   source $::env(PIN_PLACEMENT)
   return
