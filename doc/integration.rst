@@ -204,6 +204,17 @@ chain order of the hand-off changes with the revision. Both revisions are
 built from one checkout, the ECO revision in ``build/layout_eco`` beside
 the base's ``build/layout``.
 
+Releases 1.0 (base and ECO revisions), 1.1 (the 1.2 GHz grade) and 1.2 (the
+compact derivative) have two faults of the configuration transfer, which the
+RTL now mends. Two status events of one kind less than about a pclk period
+apart can both be lost, so software cannot rely on STATUS for a second
+geometry error or missed transfer close behind a first. A pixel reset in the
+few pclk cycles between a frame start and the grant of its transfer can set
+FRAME_COUNT to 0, or in silicon to a mix of its old and new bits, until the
+next transfer. The figures in these notes are those of the releases. The
+layouts of the mended RTL keep each release's ports, pins, outline, power
+grid and macro placement, and are not yet signed off.
+
 
 
 1.2 GHz grade
@@ -322,7 +333,7 @@ reach y = 133 um, inside the die; the straps end at the core's north edge
 --core-top 131.76`` prints the feed points that the sign-off IR analysis
 uses. With that array the derivative drops 1.24% on VDD and 1.14% on VSS at
 35.5 mW (TT, workload), both worst at the zone row memory between the heat
-pairs, in the sign-off record run rec-1.2.
+pairs, in the sign-off run of release 1.2.
 
 The derivative's pix_clk tree has 272.5 ps of insertion delay at SS with 5%
 OCV and 30.9 ps of skew in the same run, within the cap of 350 ps that the

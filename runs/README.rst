@@ -48,6 +48,9 @@ ci-14    6cda2d8      65         CI, stopped      n/a       n/a       n/a       
 ci-15    291146a      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-16    6953a4f      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-17    db37b74      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+rel-1.2  0cfc3f4      65         release, compact +47.1     0         +9.3      1 tr. (GR) 0     7,486         release_1_2.rst
+mend-1   77d2e98      65         partial sign-off +37.6     0         +8.9      1 tr. (GR) 0     7,424         xfer_mend.rst
+ci-18    77d2e98      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -137,3 +140,18 @@ the layout scripts' shared parts were moved into files of their own, passed
 in 1,241 s with the machine to itself, the mutant check taking 1,238 s;
 ci-17, after the macro scripts' last shared checks moved, passed in 1,233 s,
 the mutant check taking 1,230 s.
+
+rel-1.2 is release 1.2: ``make compact-signoff SIGNOFF_FLAGS=--release`` in a
+clean clone, the compact derivative signed off with the release bars
+(SIGNOFF PASS quire_irc-compact) and compared with the rows that rec-1.2
+wrote; its final DEF is rec-1.2's.
+
+mend-1 is the four revisions laid out again from the mended configuration
+transfer in the working tree, with the files of commit 77d2e98, and judged by
+partial sign-off runs that leave out gate-level simulation, power, IR drop,
+DRC and the faults. Its row gives the base's figures; the ECO revision's,
+the 1.2 GHz grade's and the derivative's are in ``xfer_mend.rst``. ci-18 is
+``bash .ci/run`` in a clean clone at 77d2e98, with the two new bench
+sequences; it passed in 2,031 s beside the last gate-level run of rel-1.2
+and the partial runs of mend-1, the base's mutant check taking 2,027 s of it,
+so CI did not meet its aim of 20 minutes there.

@@ -10,7 +10,7 @@ Floyd-Steinberg error diffusion, two pixels per cycle at 1.0 GHz. It is one
 flat hardened block, `quire_irc`, in ASAP7 with 13 SRAMs and an APB4 register
 file on its own 100 MHz clock. A 1.2 GHz grade of its ECO revision, in the
 same outline, is release 1.1, and a compact derivative of the ECO revision at
-1.0 GHz in an outline 20% smaller is to be release 1.2 (see Status).
+1.0 GHz in an outline 20% smaller is release 1.2 (see Status).
 
 ![Routed base layout](doc/layout.png)
 
@@ -19,6 +19,22 @@ the supply nets hidden, drawn by `scripts/layout_picture.tcl` in `make finish`
 and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
+
+**The head of main holds a mended configuration transfer that is not yet
+signed off.** Releases 1.0, 1.1 and 1.2 below share two faults of
+`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind
+within about a pclk period were both lost, and a pixel reset that fell just
+before the grant of a transfer gave FRAME_COUNT 0 (in silicon, a mix of old
+and new bits). Neither touches pixel data. The registers and reset_pixel runs
+of the testbench each hold a sequence that fails on the released RTL and
+passes on the mended one. The base, the ECO revision, the 1.2 GHz grade and
+the compact derivative were laid out again from the mended RTL in their
+released outlines, pins and macro plans, and the sign-off command's logic,
+layout and timing checks passed on each (setup +37.6, +37.6, +30.2 and +32.5
+ps at SS, hold +8.9, +8.9, +7.1 and +6.3 ps), but no whole sign-off run has
+been made on them: gate-level simulation, power, IR drop, DRC, the faults and
+the own checks are still to run, and their figures are not on record
+(`runs/xfer_mend.rst`, files of commit 77d2e98 in the working tree).
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
@@ -63,7 +79,7 @@ black_frames run catches. Release 1.0's inputs did not change for release
 1.1, and the base layout that the release run built has release 1.0's final
 DEF, byte for byte.
 
-| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | compact derivative (record run rec-1.2) | source |
+| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | compact derivative (release 1.2) | source |
 |---|---|---|---|---|---|---|
 | pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | +47.1 ps (TT +277.9, FF +343.7); worst path gain interpolation to gain apply | sign-off `slack`, func |
 | hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | +9.3 ps worst (FF), +26.7 ps at SS | sign-off `slack`, func and shift |
@@ -115,22 +131,26 @@ The 1.2 GHz grade's routed layout of release 1.1, drawn and scaled like the
 others; the release run drew it pixel for pixel. The macros, pins and grid
 are release 1.0's, and the cells are placed anew.
 
-**Release 1.2, the compact derivative, is not yet made.** The derivative is
-the ECO revision's function at release 1.0's 1.0 GHz targets, synthesized
-and laid out anew in a die of 201.042 x 133.920 um (26,923.5 um2, 80.0% of
-release 1.0's, aspect 1.5012) at 66.49% starting utilization, with four
-macro columns in the order of the data flow and release 1.0's pins respaced
-in their order (`doc/compact.rst`, `runs/compact.rst`). Its sign-off
+**Release 1.2 is the compact derivative at commit 0cfc3f4.** The
+derivative is the ECO revision's function at release 1.0's 1.0 GHz targets,
+synthesized and laid out anew in a die of 201.042 x 133.920 um (26,923.5
+um2, 80.0% of release 1.0's, aspect 1.5012) at 66.49% starting utilization,
+with four macro columns in the order of the data flow and release 1.0's pins
+respaced in their order (`doc/compact.rst`, `runs/compact.rst`). Its sign-off
 configuration (`signoff/quire_irc_compact.toml`) includes the locked limits,
-whose die-area goal is at most 26,926 um2. The record run rec-1.2, `make
-compact-signoff` with `--record` in a clean clone at commit fa43aab with an
-empty HOME and build folder, gave **SIGNOFF PASS quire_irc-compact** (30
-checks; antenna, rebuilt and levels not applicable, and no record check,
-which a record run does not make), with every own check, proof and bad case
-passing, in 3 hours 4 minutes, and wrote the derivative's 16 rows of
-`runs/signoff.csv` (`runs/compact.rst`). The release run, one `make
-compact-signoff SIGNOFF_FLAGS=--release` in a clean clone at a named commit,
-has not been made.
+whose die-area goal is at most 26,926 um2. One `make compact-signoff
+SIGNOFF_FLAGS=--release` in a clean clone at that commit, with an empty HOME
+and build folder, built release 1.0's base layout and the derivative from
+the sources, proved the derivative's routed netlist equal to its RTL, and
+signed it off with the sign-off command's release bars: **SIGNOFF PASS
+quire_irc-compact** (30 checks; lock, antenna, rebuilt and levels not
+applicable), the record check matching all of the derivative's figures in
+`runs/signoff.csv`, which the record run rec-1.2 wrote, and every own check,
+proof and bad case passing, in 4 hours 13 minutes on a shared machine
+(`runs/release_1_2.rst`). The lock check had nothing to compare in the clone,
+which stood outside the folder of the locked files, and passed 3 of 3 in the
+working tree on the same files. The derivative's final DEF and picture are
+rec-1.2's, and its column of the target table comes from the release run.
 
 | figure | release 1.0, ECO layout (rel-1.0) | compact derivative | source |
 |---|---|---|---|
@@ -146,14 +166,15 @@ has not been made.
 | power, TT, workload | 35.53 mW | 35.51 mW | sign-off `power` |
 | wire length | 330,335 um | 359,834 um | sign-off `routing` |
 
-The compact column comes from the record run rec-1.2, its clock figures from
-the run's own checks, which equal those of comp-3, whose final DEF the record
-run rebuilt byte for byte (`runs/compact.rst`).
+The compact column comes from release 1.2's run, its clock figures from the
+run's own checks, which equal those of rec-1.2 and comp-3, whose final DEF
+the release run rebuilt byte for byte (`runs/release_1_2.rst`).
 
 ![Routed compact derivative](doc/layout_compact.png)
 
-The compact derivative's routed layout, drawn and scaled like the others from
-comp-3, whose final DEF the record run at fa43aab rebuilt byte for byte: the raw and shaped heat pairs against the north and south edges in
+The compact derivative's routed layout of release 1.2, drawn and scaled like
+the others; the release run drew it pixel for pixel. It shows the raw and
+shaped heat pairs against the north and south edges in
 the west with the three zone memories between them, the history pair on the
 south edge, the gain pair on the north edge and the residue pair on the south
 edge beside the dither unit.
@@ -232,16 +253,43 @@ Closed:
   netlist, its sign-off configuration, integration notes and CI lane.
   Releases 1.0 and 1.1 rebuilt from a clean clone after the derivative's flow
   changes with their three final DEFs unchanged (rebuild2).
+- Release 1.2 at commit 0cfc3f4: the derivative signed off in one `make
+  compact-signoff SIGNOFF_FLAGS=--release` from a clean clone, 4 hours 13
+  minutes on 15 cores shared with other runs (`runs/release_1_2.rst`).
+- The specification and the ports and registers document corrected where
+  they were false of the design or left a case open (commit 8404f09): the
+  hold of a transfer in an access phase, apb_prdata and apb_pslverr in
+  reset, line 0 after an early first DE, the decision of a sequence at cycle
+  258, the last curve point, the maps after a cut pass 6, the SEQ_EN copy,
+  a VSYNC rise with DE high, events just before a reset, the end of the
+  completion fill and the frame starts that FRAME_COUNT counts.
+- The configuration transfer mended in the RTL with two bench sequences
+  that fail before it, the crossing reasons and constraint comments true of
+  it, the base held to release 1.0's outline and pins, and the four revisions laid out again and
+  judged by partial sign-off runs (mend-1, `runs/xfer_mend.rst`). CI passed
+  at commit 77d2e98 in a clean clone with an empty HOME in 33.9 minutes
+  (2,031 s, ci-18), beside the last gate-level run of release 1.2 and the
+  partial runs of mend-1, the base's mutant check taking 2,027 s of it.
 
-Open: nothing of release 1.0's or 1.1's targets. For release 1.2, the release
-run is still to be made. The derivative's figures are on record (rec-1.2),
-and none of its checks is pending, waived or unmet.
+Open:
 
-Release 1.0 (1.0 GHz, base and ECO revisions) and release 1.1 (the 1.2 GHz
-grade of the ECO revision, in the same outline with the same pins) are the
-hand-offs; the views of release 1.1 come from `make fast` into
-`build/views_fast/`, which builds the routed database that the release run
-checked (its final DEF is byte for byte the same at a pinned thread count).
+- Whole sign-off runs of the four revisions laid out from the mended RTL
+  (`make signoff`, `make fast-signoff` and `make compact-signoff` with
+  `--record`), with gate-level simulation, power, IR drop, DRC, the faults
+  and the own checks, and new rows of `runs/signoff.csv`; until then, nothing
+  at the head of main is signed off, and the releases are those below.
+- Whether CI keeps to its aim of 20 minutes with the longer registers and
+  reset_pixel runs, with the machine to itself.
+
+Nothing of release 1.0's, 1.1's or 1.2's targets is pending, waived or
+unmet. Release 1.0 (1.0 GHz, base and ECO revisions), release 1.1 (the 1.2
+GHz grade of the ECO revision, in the same outline with the same pins) and
+release 1.2 (the compact derivative) are the hand-offs, each with the two
+faults of the configuration transfer given above; each builds from its own
+commit, and the views of releases 1.1 and 1.2 come from `make fast` and `make
+compact` into `build/views_fast/` and `build/views_compact/`, which build the
+routed databases that the release runs checked (their final DEFs are byte
+for byte the same at a pinned thread count).
 
 Other weaknesses that are known and listed here because no check fails on
 them:
@@ -294,6 +342,10 @@ them:
   release 1.1 run.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
+- The testbench's sequence for the pixel reset before a grant sweeps the
+  fall at one pclk phase, and its sequence for two missed transfers requires
+  the report only by cycle 256 of the later frame, as far as the documents
+  bound it (`runs/xfer_mend.rst`).
 - The testbench does not catch an APB side that keeps holding the bus
   through a pixel reset. Its step that stops the pixel clock in reset while
   a transfer holds the bus stops it only after the request has dropped, so a
