@@ -230,7 +230,7 @@ diff -ruN a/tb/quire_irc_tb.sv b/tb/quire_irc_tb.sv
        "workload": run_workload();
        "registers": run_registers();
        "reset_pixel": run_reset_pixel();
-@@ -2644,6 +2655,535 @@
+@@ -2609,6 +2620,535 @@
      settle_status();
      read_all_registers();
    endtask

@@ -2178,122 +2178,87 @@ module quire_irc_tb;
     bit seen;
     int reported;
     string lost;
+    string what;
+    int status_bit;
     push_idle(700);
 
-    // geometry errors at F and F + d, each frame start ending a frame without lines
-    reported = 0;
-    lost = "";
-    for (int d = 2; d <= 9; d++) begin
-      for (int phase = 0; phase < phases; phase++) begin
-        // pushed on a pclk edge, so that cycle F has a known phase to pclk
-        wait_stream_done();
-        @(posedge pclk);
-        pair_cycle = pix_cycle + 2 + 300 + phase;
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(300 + phase);
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(d - 1);
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(300);
-
-        // frame start at cycle 0 reported, then STATUS cleared
-        wait_pix(100);
-        apb_write(A_IRQ_EN, 32'h8);
-        apb_write(A_STATUS, 32'hF);
-        apb_read_check(A_STATUS);
-
-        // the frame start at F + d finds the transfer of F unfinished, so it is also a missed transfer,
-        // which may be reported at once, ahead of the status record's event after cycle 256
-        if (pix_cycle >= pair_cycle)
-          bench_error("status_pairs: STATUS not cleared before the frame start at F");
-        while (pix_cycle < pair_cycle)
-          @(pix_tick);
-        if (port_fs_time != $realtime)
-          bench_error("status_pairs: no frame start at cycle F");
-        if (irq !== 1'b0)
-          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, irq high before the first", d, phase));
-        #(period_ns);
-        fs_plan = FS_NO_COPY;
-        st_event(ST_MISSED, $realtime, 1'b0);
-
-        // STATUS set by the seventh pclk edge after cycle F, so irq is high after the eighth
-        #(period_ns / 2.0 + 0.01);
-        repeat (8)
+    // geometry errors at F and F + d, each frame start ending a frame without lines;
+    // then missed transfers at F + 2 and F + 2 + d, both finding the transfer of F unfinished
+    for (int missed_pair = 0; missed_pair < 2; missed_pair++) begin
+      what = missed_pair ? "missed transfers" : "geometry errors";
+      status_bit = missed_pair ? ST_MISSED : ST_GEOM;
+      reported = 0;
+      lost = "";
+      for (int d = 2; d <= 9; d++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          // pushed on a pclk edge, so that cycle F has a known phase to pclk
+          wait_stream_done();
           @(posedge pclk);
-        #(1.0);
-        seen = irq === 1'b1;
-        if (!seen)
-          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, irq low 8 pclk cycles after the first", d, phase));
-        wait_pclk(12);
-        apb_read(A_STATUS, data);
-        if (!data[ST_GEOM])
-          fail($sformatf("status_pairs: geometry errors %0d cycles apart at phase %0d, STATUS reads 0x%08h without GEOM_ERROR", d, phase, data));
-        if (seen && data[ST_GEOM])
-          reported++;
-        else
-          lost = {lost, $sformatf(" %0d/%0d", d, phase)};
+          pair_cycle = pix_cycle + 2 + 300 + phase;
+          push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+          push_idle(300 + phase);
+          push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+          if (missed_pair) begin
+            push_idle(1);
+            push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+          end
+          push_idle(d - 1);
+          push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
+          push_idle(missed_pair ? 400 : 300);
+
+          // frame start at cycle 0 reported, then STATUS cleared
+          wait_pix(100);
+          apb_write(A_IRQ_EN, 32'(1) << status_bit);
+          apb_write(A_STATUS, 32'hF);
+          apb_read_check(A_STATUS);
+
+          // the frame start after F finds the transfer of F unfinished, so it is a missed transfer,
+          // which may be reported at once, ahead of the status record's event after cycle 256
+          if (pix_cycle >= pair_cycle)
+            bench_error("status_pairs: STATUS not cleared before the frame start at F");
+          while (pix_cycle < pair_cycle)
+            @(pix_tick);
+          if (port_fs_time != $realtime)
+            bench_error("status_pairs: no frame start at cycle F");
+          if (irq !== 1'b0)
+            fail($sformatf("status_pairs: %s %0d cycles apart at phase %0d, irq high before the first", what, d, phase));
+          #(period_ns);
+          fs_plan = FS_NO_COPY;
+          st_event(ST_MISSED, $realtime, 1'b0);
+          if (missed_pair) begin
+            #(2.0 * period_ns);
+            fs_plan = FS_NO_COPY;
+          end
+
+          // a geometry error sets STATUS by the seventh pclk edge after cycle F, so irq is high after
+          // the eighth; a missed transfer is reported by cycle 256 of its frame, F + 258 + d here
+          if (missed_pair)
+            #(real'(d + 256) * period_ns);
+          #(period_ns / 2.0 + 0.01);
+          repeat (8)
+            @(posedge pclk);
+          #(1.0);
+          seen = irq === 1'b1;
+          if (!seen)
+            fail($sformatf("status_pairs: %s %0d cycles apart at phase %0d, irq low 8 pclk cycles after %s", what, d, phase,
+              missed_pair ? "cycle 256 of the later frame" : "the first"));
+          if (!missed_pair)
+            wait_pclk(12);
+          apb_read(A_STATUS, data);
+          if (!data[status_bit])
+            fail($sformatf("status_pairs: %s %0d cycles apart at phase %0d, STATUS reads 0x%08h without %s", what, d, phase, data,
+              missed_pair ? "XFER_MISSED" : "GEOM_ERROR"));
+          if (seen && data[status_bit])
+            reported++;
+          else
+            lost = {lost, $sformatf(" %0d/%0d", d, phase)};
+        end
       end
+      $display("status_pairs: %0d of %0d %s pairs reported in time%s", reported, 8 * phases,
+        missed_pair ? "missed transfer" : "geometry error", lost == "" ? "" : {", lost at gap/phase", lost});
+      #(STATUS_LATENCY + 300.0);
+      apb_read_check(A_STATUS);
     end
-    $display("status_pairs: %0d of %0d geometry error pairs reported in time%s", reported, 8 * phases, lost == "" ? "" : {", lost at gap/phase", lost});
-    #(STATUS_LATENCY + 300.0);
-    apb_read_check(A_STATUS);
-
-    // missed transfers at F + 2 and F + 2 + d, both frame starts finding the transfer of F unfinished
-    reported = 0;
-    lost = "";
-    for (int d = 2; d <= 9; d++) begin
-      for (int phase = 0; phase < phases; phase++) begin
-        wait_stream_done();
-        @(posedge pclk);
-        pair_cycle = pix_cycle + 2 + 300 + phase;
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(300 + phase);
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(1);
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(d - 1);
-        push_seg(1, 1'b0, 1'b0, 1'b1, 0, 0, IDLE, 0, 0);
-        push_idle(400);
-
-        wait_pix(100);
-        apb_write(A_IRQ_EN, 32'h4);
-        apb_write(A_STATUS, 32'hF);
-        apb_read_check(A_STATUS);
-
-        if (pix_cycle >= pair_cycle)
-          bench_error("status_pairs: STATUS not cleared before the frame start at F");
-        while (pix_cycle < pair_cycle)
-          @(pix_tick);
-        if (port_fs_time != $realtime)
-          bench_error("status_pairs: no frame start at cycle F");
-        if (irq !== 1'b0)
-          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, irq high before the first", d, phase));
-        #(period_ns);
-        fs_plan = FS_NO_COPY;
-        st_event(ST_MISSED, $realtime, 1'b0);
-        #(2.0 * period_ns);
-        fs_plan = FS_NO_COPY;
-
-        // each is reported by cycle 256 of its frame, so irq is high 8 pclk edges after cycle F + 258 + d
-        #(real'(d + 256) * period_ns + period_ns / 2.0 + 0.01);
-        repeat (8)
-          @(posedge pclk);
-        #(1.0);
-        seen = irq === 1'b1;
-        if (!seen)
-          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, irq low 8 pclk cycles after cycle 256 of the later frame", d, phase));
-        apb_read(A_STATUS, data);
-        if (!data[ST_MISSED])
-          fail($sformatf("status_pairs: missed transfers %0d cycles apart at phase %0d, STATUS reads 0x%08h without XFER_MISSED", d, phase, data));
-        if (seen && data[ST_MISSED])
-          reported++;
-        else
-          lost = {lost, $sformatf(" %0d/%0d", d, phase)};
-      end
-    end
-    $display("status_pairs: %0d of %0d missed transfer pairs reported in time%s", reported, 8 * phases, lost == "" ? "" : {", lost at gap/phase", lost});
-    #(STATUS_LATENCY + 300.0);
-    apb_read_check(A_STATUS);
 
     // frames with lines, so that outputs are compared
     push_frame(2, 300, 40, 400, NOISE, 1);
