@@ -22,19 +22,20 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 **The head of main holds a mended configuration transfer that is not yet
 signed off.** Releases 1.0, 1.1 and 1.2 below share two faults of
-`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind
-within about a pclk period were both lost, and a pixel reset that fell just
-before the grant of a transfer gave FRAME_COUNT 0 (in silicon, a mix of old
-and new bits). Neither touches pixel data. The registers and reset_pixel runs
-of the testbench each hold a sequence that fails on the released RTL and
-passes on the mended one. The base, the ECO revision, the 1.2 GHz grade and
-the compact derivative were laid out again from the mended RTL in their
-released outlines, pins and macro plans, and the sign-off command's logic,
-layout and timing checks passed on each (setup +37.6, +37.6, +30.2 and +32.5
-ps at SS, hold +8.9, +8.9, +7.1 and +6.3 ps), but no whole sign-off run has
-been made on them: gate-level simulation, power, IR drop, DRC, the faults and
-the own checks are still to run, and their figures are not on record
-(`runs/xfer_mend.rst`, files of commit 77d2e98 in the working tree).
+`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind within
+about a pclk period were both lost, and a pixel reset that fell just before
+the grant of a transfer gave FRAME_COUNT 0 (in silicon, a mix of old and new
+bits). Neither touches pixel data. The registers and reset_pixel runs of the
+testbench each hold a sequence that fails on the released RTL and passes on
+the mended one. The base, the ECO revision, the 1.2 GHz grade and the compact
+derivative were laid out again from the mended RTL in their released outlines,
+pins and macro plans, and the sign-off command's logic, layout and timing
+checks passed on each, goals aside, which need the bench's figures (setup
++37.6, +37.6, +30.2 and +32.5 ps at SS, hold +8.9, +8.9, +7.1 and +6.3 ps),
+but no whole sign-off run has been made on them: gate-level simulation, power,
+IR drop, DRC, the faults and the own checks are still to run, and their
+figures are not on record (`runs/xfer_mend.rst`, files of commit 77d2e98 in
+the working tree).
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
