@@ -51,6 +51,7 @@ ci-17    db37b74      65         CI               n/a       n/a       n/a       
 rel-1.2  0cfc3f4      65         release, compact +47.1     0         +9.3      1 tr. (GR) 0     7,486         release_1_2.rst
 mend-1   77d2e98      65         partial sign-off +37.6     0         +8.9      1 tr. (GR) 0     7,424         xfer_mend.rst
 ci-18    77d2e98      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-19    ebe484e      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -154,4 +155,7 @@ the 1.2 GHz grade's and the derivative's are in ``xfer_mend.rst``. ci-18 is
 ``bash .ci/run`` in a clean clone at 77d2e98, with the two new bench
 sequences; it passed in 2,031 s beside the last gate-level run of rel-1.2
 and the partial runs of mend-1, the base's mutant check taking 2,027 s of it,
-so CI did not meet its aim of 20 minutes there.
+so CI did not meet its aim of 20 minutes there. ci-19, after the two status
+pair loops became one, passed in 1,576 s with the machine to itself, the
+mutant check taking 1,571 s against 1,230 s in ci-17, since the registers and
+reset_pixel runs that it repeats are longer now.
