@@ -1,11 +1,11 @@
 # 1.2 GHz grade: the ECO revision's sources implemented anew at an 833 ps pixel clock, in the
-# outline of release 1.0 (540 rows of 4072 sites), each stage in folders of its own
+# outline and with the pins of release 1.0, which layout.mk fixes, each stage in folders of its own
 FAST_CONFIG := signoff/quire_irc_fast.toml
 FAST_LAYOUT_DIR := build/layout_fast
 FAST_SETTINGS := VARIANT=fast FUNC_SDC=constraints/func_fast.sdc SYNTH_NETLIST=build/fast/synth/$(DESIGN_NAME).v \
   NETLIST=build/fast/synth/$(DESIGN_NAME).v \
   SHIFT_SDC=constraints/shift_fast.sdc LAYOUT_DIR=$(FAST_LAYOUT_DIR) VIEWS_DIR=build/views_fast SIGNOFF_CONFIG=$(FAST_CONFIG) EARLY_DIR=build/signoff_early_fast \
-  CORE_ROWS=540 CORE_SITES=4072 PIN_PLACEMENT=flow/pins_release_1_0.tcl DITHER_PADDING=0
+  DITHER_PADDING=0
 
 .PHONY: fast fast-place fast-early pin-list
 

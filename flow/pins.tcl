@@ -1,4 +1,5 @@
-# a layout whose pins are already fixed takes them as listed
+# a layout whose pins are already fixed takes them as listed; the placement below made
+# release 1.0's list (make pin-list) and runs only with PIN_PLACEMENT empty
 if {$::env(PIN_PLACEMENT) ne ""} {
   source $::env(PIN_PLACEMENT)
   return
