@@ -127,6 +127,23 @@ against the new freeze commit (bit_clear in 66 s, pass_flag in 73 s, both
 bad-case jobs found a difference), and the ECO layout's netlist was proved
 equal to the patched RTL.
 
+The tail of the base's partial run::
+
+   PASS  slack        42 of 42 items passed, 1996 s
+   PASS  rtl          7 of 7 items passed, 3037 s
+   PASS  clocks       16 of 16 items passed, 3490 s
+   ERROR goals        2 of 5 items passed, 0 s
+           error bench_gpixels_per_s: this run measured no figure bench_gpixels_per_s; ...
+   figures: synth_cells=39408 die_area_um2=33658 core_area_um2=32060 cell_area_um2=7424
+     wire_length_um=3.352e+05 period_ns=1 setup_slack_ns=0.037568 hold_slack_ns=0.008918 ...
+   SIGNOFF FAIL quire_irc-base (not signed off): 18 passed; failed: goals; not applicable: frozen,
+     antenna; not run: lock, design, bench, coverage, mutants, gatesim, power, ir, drc, ...
+
+``doc/layout_mend.png`` is the mended base's routed layout of mend-1, drawn
+by ``scripts/layout_picture.tcl`` in ``make finish`` and scaled to 800 pixels
+wide and 128 colors with ImageMagick like the release pictures. Macros, pins
+and grid are release 1.0's; the cells are placed anew.
+
 Not run
 -------
 
