@@ -35,7 +35,7 @@ checks passed on each, goals aside, which need the bench's figures (setup
 but no whole sign-off run has been made on them: gate-level simulation, power,
 IR drop, DRC, the faults and the own checks are still to run, and their
 figures are not on record (`runs/xfer_mend.rst`, files of commit 77d2e98 in
-the working tree).
+the working tree; the mended base's picture is `doc/layout_mend.png`).
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
