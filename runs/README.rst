@@ -52,6 +52,7 @@ rel-1.2  0cfc3f4      65         release, compact +47.1     0         +9.3      
 mend-1   77d2e98      65         partial sign-off +37.6     0         +8.9      1 tr. (GR) 0     7,424         xfer_mend.rst
 ci-18    77d2e98      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-19    ebe484e      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-20    f0dfcd6      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -158,4 +159,6 @@ and the partial runs of mend-1, the base's mutant check taking 2,027 s of it,
 so CI did not meet its aim of 20 minutes there. ci-19, after the two status
 pair loops became one, passed in 1,576 s with the machine to itself, the
 mutant check taking 1,571 s against 1,230 s in ci-17, since the registers and
-reset_pixel runs that it repeats are longer now.
+reset_pixel runs that it repeats are longer now. ci-20, after the grade's settings
+stopped restating the outline and pins, passed in 1,706 s alone, the mutant
+check taking 1,702 s.

@@ -270,9 +270,10 @@ Closed:
   judged by partial sign-off runs (mend-1, `runs/xfer_mend.rst`). CI passed
   at commit 77d2e98 in a clean clone with an empty HOME in 33.9 minutes
   (2,031 s, ci-18), beside the last gate-level run of release 1.2 and the
-  partial runs of mend-1, and at commit ebe484e in 26.3 minutes (1,576 s,
-  ci-19) with the machine to itself, the base's mutant check taking 2,027 s
-  and 1,571 s of them.
+  partial runs of mend-1, at commit ebe484e in 26.3 minutes (1,576 s,
+  ci-19) and at commit f0dfcd6 in 28.4 minutes (1,706 s, ci-20), each with
+  the machine to itself, the base's mutant check taking 2,027 s, 1,571 s and
+  1,702 s of them.
 
 Open:
 
@@ -282,9 +283,9 @@ Open:
   and the own checks, and new rows of `runs/signoff.csv`; until then, nothing
   at the head of main is signed off, and the releases are those below.
 - CI misses its aim of 20 minutes: with the longer registers and
-  reset_pixel runs the base's mutant check takes 1,571 s with the machine to
-  itself (ci-19), against 1,230 s before, and sets CI's length of 26.3
-  minutes, well inside the 180-minute bound.
+  reset_pixel runs the base's mutant check takes 1,571 to 1,702 s with the machine
+  to itself (ci-19, ci-20), against 1,230 s before, and sets CI's length of
+  26 to 28 minutes, well inside the 180-minute bound.
 
 Nothing of release 1.0's, 1.1's or 1.2's targets is pending, waived or
 unmet. Release 1.0 (1.0 GHz, base and ECO revisions), release 1.1 (the 1.2
