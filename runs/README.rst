@@ -53,6 +53,7 @@ mend-1   77d2e98      65         partial sign-off +37.6     0         +8.9      
 ci-18    77d2e98      65         CI, beside       n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-19    ebe484e      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-20    f0dfcd6      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+rec-m1   d065927      65         GDS, sign-off    +37.6     0         +8.9      1 tr. (GR) 0     7,424         mend_record.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by

@@ -2,19 +2,19 @@ name,figure,value
 quire_irc-base,bench_frame_gpixels_per_s,1.9695
 quire_irc-base,bench_gpixels_per_s,2
 quire_irc-base,bench_latency_cycles,6
-quire_irc-base,cell_area_um2,7392.42
+quire_irc-base,cell_area_um2,7424.03
 quire_irc-base,core_area_um2,32059.7
 quire_irc-base,die_area_um2,33658.1
-quire_irc-base,excepted_endpoints,8216
+quire_irc-base,excepted_endpoints,8264
 quire_irc-base,exceptions,25
-quire_irc-base,hold_slack_ns,0.007984
+quire_irc-base,hold_slack_ns,0.008918
 quire_irc-base,max_delays_ns,1
 quire_irc-base,period_ns,1
-quire_irc-base,power_mw,35.4903
-quire_irc-base,setup_slack_ns,0.043464
-quire_irc-base,synth_cells,39341
-quire_irc-base,timed_endpoints,56069
-quire_irc-base,wire_length_um,328042
+quire_irc-base,power_mw,35.5725
+quire_irc-base,setup_slack_ns,0.037568
+quire_irc-base,synth_cells,39408
+quire_irc-base,timed_endpoints,56429
+quire_irc-base,wire_length_um,335197
 quire_irc-compact,bench_frame_gpixels_per_s,1.9695
 quire_irc-compact,bench_gpixels_per_s,2
 quire_irc-compact,bench_latency_cycles,6
@@ -34,20 +34,20 @@ quire_irc-compact,wire_length_um,359834
 quire_irc-eco,bench_frame_gpixels_per_s,1.9695
 quire_irc-eco,bench_gpixels_per_s,2
 quire_irc-eco,bench_latency_cycles,6
-quire_irc-eco,cell_area_um2,7406.76
+quire_irc-eco,cell_area_um2,7438.42
 quire_irc-eco,core_area_um2,32059.7
 quire_irc-eco,die_area_um2,33658.1
-quire_irc-eco,eco_cells_added_or_moved,128
-quire_irc-eco,excepted_endpoints,8220
+quire_irc-eco,eco_cells_added_or_moved,130
+quire_irc-eco,excepted_endpoints,8268
 quire_irc-eco,exceptions,25
-quire_irc-eco,hold_slack_ns,0.008331
+quire_irc-eco,hold_slack_ns,0.008856
 quire_irc-eco,max_delays_ns,1
 quire_irc-eco,period_ns,1
-quire_irc-eco,power_mw,35.5339
-quire_irc-eco,setup_slack_ns,0.03922
-quire_irc-eco,synth_cells,39826
-quire_irc-eco,timed_endpoints,56124
-quire_irc-eco,wire_length_um,330335
+quire_irc-eco,power_mw,35.6146
+quire_irc-eco,setup_slack_ns,0.037586
+quire_irc-eco,synth_cells,39657
+quire_irc-eco,timed_endpoints,56484
+quire_irc-eco,wire_length_um,337570
 quire_irc-fast,bench_frame_gpixels_per_s,2.3644
 quire_irc-fast,bench_gpixels_per_s,2.401
 quire_irc-fast,bench_latency_cycles,6

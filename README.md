@@ -20,22 +20,26 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 
 ## Status
 
-**The head of main holds a mended configuration transfer that is not yet
-signed off.** Releases 1.0, 1.1 and 1.2 below share two faults of
-`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind within
-about a pclk period were both lost, and a pixel reset that fell just before
-the grant of a transfer gave FRAME_COUNT 0 (in silicon, a mix of old and new
-bits). Neither touches pixel data. The registers and reset_pixel runs of the
-testbench each hold a sequence that fails on the released RTL and passes on
-the mended one. The base, the ECO revision, the 1.2 GHz grade and the compact
-derivative were laid out again from the mended RTL in their released outlines,
-pins and macro plans, and the sign-off command's logic, layout and timing
-checks passed on each, goals aside, which need the bench's figures (setup
-+37.6, +37.6, +30.2 and +32.5 ps at SS, hold +8.9, +8.9, +7.1 and +6.3 ps),
-but no whole sign-off run has been made on them: gate-level simulation, power,
-IR drop, DRC, the faults and the own checks are still to run, and their
-figures are not on record (`runs/xfer_mend.rst`, files of commit 77d2e98 in
-the working tree; the mended base's picture is `doc/layout_mend.png`).
+**The head of main holds a mended configuration transfer; its base and ECO
+revision are signed off, its 1.2 GHz grade and compact derivative are not
+yet.** Releases 1.0, 1.1 and 1.2 below share two faults of `irc_cfg_xfer`,
+mended at commit 682a3b2: two status events of one kind within about a pclk
+period were both lost, and a pixel reset that fell just before the grant of a
+transfer gave FRAME_COUNT 0 (in silicon, a mix of old and new bits). Neither
+touches pixel data. The registers and reset_pixel runs of the testbench each
+hold a sequence that fails on the released RTL and passes on the mended one.
+One `make signoff` with `--record` in a clean clone at commit d065927, with an
+empty HOME and build folder, built the mended base and ECO revision in
+release 1.0's outline, pins and macro plan and signed both off: **SIGNOFF
+PASS quire_irc-base** (29 checks) and **SIGNOFF PASS quire_irc-eco** (30
+checks), every own check, proof and bad case passing, status 0 after 21,832 s
+(rec-m1, `runs/mend_record.rst`; setup +37.6 and +37.6 ps at SS, hold +8.9 and
++8.9 ps, 130 ECO cells added). It wrote the base's and ECO revision's rows of
+`runs/signoff.csv`. The 1.2 GHz grade and the compact derivative were laid
+out again from the mended RTL and passed partial sign-off runs only (setup
++30.2 and +32.5 ps, hold +7.1 and +6.3 ps, `runs/xfer_mend.rst`); their whole
+runs are open. The mended base's picture is `doc/layout_mend.png`. The target
+table below still gives the releases' figures.
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
@@ -111,7 +115,8 @@ drops 1.93% on VDD (`runs/grid_ir.rst`). Power and IR rest on the
 typical-only SRAM views and the SRAM power of the specification, so they are
 estimates.
 
-The figures equal those of the runs that wrote `runs/signoff.csv`: the
+The base and ECO columns are release 1.0's figures, from the runs that then
+wrote `runs/signoff.csv` before rec-m1: the
 third full pass of the base at commit fb77fc6 (`runs/third_full_pass.rst`)
 and the ECO revision's first whole run at commit 30c03f0
 (`runs/eco_full_pass.rst`), which hold the diagnosis behind them. The
@@ -277,11 +282,11 @@ Closed:
 
 Open:
 
-- Whole sign-off runs of the four revisions laid out from the mended RTL
-  (`make signoff`, `make fast-signoff` and `make compact-signoff` with
-  `--record`), with gate-level simulation, power, IR drop, DRC, the faults
-  and the own checks, and new rows of `runs/signoff.csv`; until then, nothing
-  at the head of main is signed off, and the releases are those below.
+- Whole sign-off runs of the 1.2 GHz grade and the compact derivative laid
+  out from the mended RTL (`make fast-signoff` and `make compact-signoff`
+  with `--record`), and new rows of `runs/signoff.csv` for them; the mended
+  base and ECO revision passed theirs (rec-m1 at commit d065927). The target
+  table's columns are still the releases' figures.
 - CI misses its aim of 20 minutes: with the longer registers and
   reset_pixel runs the base's mutant check takes 1,571 to 1,702 s with the machine
   to itself (ci-19, ci-20), against 1,230 s before, and sets CI's length of
