@@ -10,6 +10,8 @@ stays 6 cycles.
 The revision is a scripted change of the routed base database. In rel-1.0
 it adds 11 scan flops and 117 other cells, removes 13 that the change leaves
 without loads, and, apart from fill, moves or resizes no cell of the base.
+From the mended RTL (rec-m1) it adds 11 scan flops and 119 other cells and
+removes 13.
 The new flops join existing clock leaves and scan chains. With the bit clear
 the revision is proved to act as the RTL of the freeze commit, and the ECO
 netlist is proved equal to the changed RTL and signed off to the same limits
@@ -25,6 +27,7 @@ Run      Commit   Record
 eco-1    6e8dc54  ECO stage on the routed base (partial sign-off)
 eco-2    30c03f0  ECO revision, first whole sign-off run
 rel-1.0  4861065  Release 1.0 (both revisions with the release bars)
+rec-m1   d065927  Whole sign-off run of both revisions from the mended RTL
 ======== ======== ==========================================================
 
 
@@ -199,14 +202,16 @@ bounds added plus moved cells at 400, and removed cells are not limited.
 ================================== ====================================== =========
 Count                              Result                                 Run
 ================================== ====================================== =========
-Frozen check                       128 added, 0 moved, 13 removed,        rel-1.0
+Frozen check                       130 added, 0 moved, 13 removed,        rec-m1
                                    0 resized
-Stage log, fill included           145 added, 0 moved, 156 removed,       eco-1
+Stage log, fill included           146 added, 0 moved, 154 removed,       rec-m1
                                    26 resized
 ================================== ====================================== =========
 
 With fill counted as added and resized cells as moved, which is the cautious
-reading of the requirements, the change is 171 instances, still within 400.
+reading of the requirements, the change is 172 instances in rec-m1 (171 in
+eco-1), still within 400. In rec-m1 the change added 116 cells and repair 14
+(13 hold buffers and one slew buffer).
 
 
 Building the revision
@@ -216,9 +221,9 @@ The base RTL and scripts stay as they are, so the build reproduces the base
 database. Three patches in eco/ (specification, RTL, and the reference model
 with the testbench) are applied exactly to a copy under build/eco/, which is
 synthesized with the project's script and settings. The ECO stage and the
-hand-off views follow. The patched RTL synthesizes to 39,826 cells against
-the base's 39,341 (rel-1.0), a difference that includes restructuring of
-unchanged logic and is not the layout change.
+hand-off views follow. The patched RTL synthesizes to 39,657 cells against
+the base's 39,408 (rec-m1, from the mended RTL), a difference that includes
+restructuring of unchanged logic and is not the layout change.
 
 
 Proofs and sign-off
@@ -293,24 +298,27 @@ times in the reference model.
 Results
 ~~~~~~~
 
-Every proof and bad case of the table passed again in eco-2 and rel-1.0.
-The other targets of both revisions, from rel-1.0, are in the README.
+Every proof and bad case of the table passed again in eco-2, rel-1.0 and,
+from the mended RTL, rec-m1. The rows that name rec-m1 come from that run;
+the others were not measured again on the mended RTL. The other targets of
+both revisions are in the README.
 
 ========================================== ================================ ========
 Check                                      Result                           Run
 ========================================== ================================ ========
-Patched RTL, bit clear, against 5334db3    proved (97 s)                    eco-1
-The same with the enable out of the tests  difference in both jobs (91 s)   eco-1
-ECO netlist against the patched RTL        proved (29 s)                    eco-1
-The same with the carry select changed     difference (115 s)               eco-1
-Frozen check and its goal                  pass, 128 added, 0 moved         rel-1.0
-Setup at SS, func (block worst)            +39.2 ps (base +43.5 ps)         rel-1.0
+Patched RTL, bit clear, against 682a3b2    proved (18 s and 17 s a job)     rec-m1
+The same with the enable out of the tests  difference in both jobs (39 s)   rec-m1
+ECO netlist against the patched RTL        proved                           rec-m1
+The same with the carry select changed     difference                       rec-m1
+Frozen check and its goal                  pass, 130 added, 0 moved         rec-m1
+Setup at SS, func (block worst)            +37.6 ps (base +37.6 ps)         rec-m1
 Setup at SS, loop worst (flow's report)    +40.1 ps (base +95.9 ps)         eco-1
-Hold, worst corner (FF)                    +8.3 ps (base +8.0 ps)           rel-1.0
-Bench, gate-level runs, faults             16 of 16, 24 of 24, 1 of 1       rel-1.0
-Scan shift, 16 chains of 663 to 701 flops  0 wrong bits                     rel-1.0
+Hold, worst corner (FF)                    +8.9 ps (base +8.9 ps)           rec-m1
+Bench, gate-level runs, faults             16 of 16, 24 of 24, 1 of 1       rec-m1
+Scan shift, 16 chains of 664 to 721 flops  0 wrong bits                     rec-m1
 Verdict                                    SIGNOFF PASS quire_irc-eco       eco-2,
-                                                                            rel-1.0
+                                                                            rel-1.0,
+                                                                            rec-m1
 ========================================== ================================ ========
 
 The block's worst setup path runs from ``u_input.in_pix0[12]`` to

@@ -197,9 +197,10 @@ and has no effect, so software written for the ECO revision runs unchanged on
 the base, without the black-level handling. With the bit clear the ECO
 revision's output equals the base's bit for bit.
 
-The ECO revision is a scripted change of the routed base database: 128
-cells are added and none is moved, 11 of them flops on existing clock leaves
-and in existing scan chains. Its chains are up to 701 flops long, and the
+The ECO revision is a scripted change of the routed base database: 130
+cells are added and none is moved (rec-m1, from the mended RTL), 11 of them
+flops on existing clock leaves and in existing scan chains. Its chains are
+up to 721 flops long, and the
 chain order of the hand-off changes with the revision. Both revisions are
 built from one checkout, the ECO revision in ``build/layout_eco`` beside
 the base's ``build/layout``.
