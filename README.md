@@ -39,7 +39,8 @@ checks), every own check, proof and bad case passing, status 0 after 21,832 s
 out again from the mended RTL and passed partial sign-off runs only (setup
 +30.2 and +32.5 ps, hold +7.1 and +6.3 ps, `runs/xfer_mend.rst`); their whole
 runs are open. The mended base's picture is `doc/layout_mend.png`. The target
-table below still gives the releases' figures.
+table's base and ECO columns give rec-m1's figures; its grade and derivative
+columns still give those of releases 1.1 and 1.2.
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
@@ -47,9 +48,9 @@ both revisions from the sources and signed them off side by side with the
 sign-off command's release bars: **SIGNOFF PASS quire_irc-base** (30 checks)
 and **SIGNOFF PASS quire_irc-eco** (31 checks), the record check matching
 every figure of `runs/signoff.csv`, and every own check, proof and bad case
-passing, in 4 hours 7 minutes (`runs/release_1_0.rst`). The base and ECO
-columns of the table below come from that run. Nothing of release 1.0 is
-pending: no check is waived or left unmet.
+passing, in 4 hours 7 minutes (`runs/release_1_0.rst`, which gives its
+figures). Nothing of release 1.0 is pending: no check is waived or left
+unmet.
 
 RTL freeze was declared at commit 5334db3 and, after the mend of the
 configuration transfer, again at commit 682a3b2 (`signoff/rtl_freeze`), whose
@@ -84,28 +85,28 @@ black_frames run catches. Release 1.0's inputs did not change for release
 1.1, and the base layout that the release run built has release 1.0's final
 DEF, byte for byte.
 
-| target (specification) | limit | base | ECO | 1.2 GHz grade (release 1.1) | compact derivative (release 1.2) | source |
+| target (specification) | limit | base (rec-m1) | ECO (rec-m1) | 1.2 GHz grade (release 1.1) | compact derivative (release 1.2) | source |
 |---|---|---|---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +43.5 ps (TT +290.3, FF +352.4) | +39.2 ps (TT +292.5, FF +351.2) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | +47.1 ps (TT +277.9, FF +343.7); worst path gain interpolation to gain apply | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.0 ps worst (FF), +21.6 ps at SS | +8.3 ps worst (FF), +21.5 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | +9.3 ps worst (FF), +26.7 ps at SS | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +722.8 ps at SS, hold +8.0 ps at FF | setup +722.3 ps, hold +8.3 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | setup +685.0 ps at SS, hold +9.3 ps at FF | sign-off `slack`, shift |
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +37.6 ps (TT +280.8, FF +340.6) | +37.6 ps (TT +280.5, FF +341.3) | +29.0 ps at 833 ps (TT +159.4, FF +206.6); worst path the diffusion loop | +47.1 ps (TT +277.9, FF +343.7); worst path gain interpolation to gain apply | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.9 ps worst (FF), +23.2 ps at SS | +8.9 ps worst (FF), +23.2 ps at SS | +7.9 ps worst (FF), +26.4 ps at SS | +9.3 ps worst (FF), +26.7 ps at SS | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +751.8 ps at SS, hold +8.9 ps at FF | setup +751.3 ps, hold +8.9 ps | setup +519.8 ps at SS, hold +7.9 ps at FF | setup +685.0 ps at SS, hold +9.3 ps at FF | sign-off `slack`, shift |
 | input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival; `vout_pix1[6]` +118.0 ps at SS | as set, at the mean clock arrival | sign-off `sdc`, `slack` |
-| pix_clk insertion delay | <= 350 ps | 304.2 ps at SS with 5% OCV, in both modes; SRAM clock pins 273.2 to 299.2 ps | 304.2 ps; SRAM clock pins 273.3 to 299.2 ps | 291.3 ps at SS with 5% OCV, in both modes | 272.5 ps at SS with 5% OCV, in both modes | own clock check |
-| pix_clk skew | <= 80 ps | 30.9 / 22.0 / 17.7 ps at SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 24.8 / 15.6 / 12.8 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
-| SLVT share of cells | <= 28% | 3.02% of standard cells | 3.02% | 5.40% of 47,195 standard cells | 3.57% of standard cells | own SLVT check |
+| pix_clk insertion delay | <= 350 ps | 290.1 ps at SS with 5% OCV, in both modes; SRAM clock pins 267.1 to 280.7 ps | 290.1 ps; SRAM clock pins 267.1 to 280.7 ps | 291.3 ps at SS with 5% OCV, in both modes | 272.5 ps at SS with 5% OCV, in both modes | own clock check |
+| pix_clk skew | <= 80 ps | 23.0 / 19.0 / 17.4 ps at SS / TT / FF | 23.0 / 19.0 / 17.3 ps | 24.8 / 15.6 / 12.8 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
+| SLVT share of cells | <= 28% | 3.08% of 46,673 standard cells | 3.08% of 46,790 | 5.40% of 47,195 standard cells | 3.57% of standard cells | own SLVT check |
 | throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | 2.401 Gpixel/s (grade's limit 2.4) | 2.0 Gpixel/s | bench, workload run |
 | frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | 2.3644 Gpixel/s (grade's goal 2.32, a 200 Hz refresh) | 1.9695 Gpixel/s | bench, workload run |
 | pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.01%, at 35.49 mW (TT, workload) | VDD 1.43%, VSS 1.01%, at 35.53 mW | VDD 1.66%, VSS 1.05%, at 42.31 mW with the SRAM powers at 1.2 GHz | VDD 1.24%, VSS 1.14%, at 35.51 mW | sign-off `ir`, `power` |
-| starting utilization, aspect | 53%, 1.5:1 | 52.76%, die 224.208 x 150.120 um | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.04% with the grade's netlist | 66.49% in its own outline, 480 rows of 3,643 sites, die 201.042 x 133.920 um (26,923.5 um2, goal at most 26,926), aspect 1.5012 | floorplan check, sign-off `placement`, `frozen` |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 0.90%, at 35.57 mW (TT, workload) | VDD 1.43%, VSS 0.90%, at 35.61 mW | VDD 1.66%, VSS 1.05%, at 42.31 mW with the SRAM powers at 1.2 GHz | VDD 1.24%, VSS 1.14%, at 35.51 mW | sign-off `ir`, `power` |
+| starting utilization, aspect | 53%, 1.5:1 | 52.86%, die 224.208 x 150.120 um, release 1.0's outline and pins | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.04% with the grade's netlist | 66.49% in its own outline, 480 rows of 3,643 sites, die 201.042 x 133.920 um (26,923.5 um2, goal at most 26,926), aspect 1.5012 | floorplan check, sign-off `placement`, `frozen` |
 | routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing` |
-| size | about 50,000 cells (estimate) | 39,341 standard cells synthesized at 65 points, 46,599 placed | 39,826 synthesized, 46,714 placed | 40,205 synthesized, 47,195 placed | 39,826 synthesized, 47,782 placed | sign-off `size`, `placement` |
-| ECO cells added plus moved | <= 400 | n/a | 128 added, 0 moved (13 removed, 0 resized) | n/a | n/a | sign-off `frozen`, `goals` |
+| size | about 50,000 cells (estimate) | 39,408 standard cells synthesized at 65 points, 46,673 placed | 39,657 synthesized, 46,790 placed | 40,205 synthesized, 47,195 placed | 39,826 synthesized, 47,782 placed | sign-off `size`, `placement` |
+| ECO cells added plus moved | <= 400 | n/a | 130 added, 0 moved (13 removed, 0 resized) | n/a | n/a | sign-off `frozen`, `goals` |
 | frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against release 1.0's base layout; the tree is new | pin order unchanged against release 1.0's base layout, the pins respaced; outline and tree new | sign-off `frozen` |
 | bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | 12 runs at 0.833 ns on the grade's testbench copy; 24 items | 12 runs on the ECO revision's testbench; 24 items | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% lines; 85% / 70% caught | 99.67% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
-| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs (the base's by hand after the run) |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,950 markers, 74 of 368 windows); LVS clean | the same rules (40,971 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | 0 violations, 34,015 stock markers in 16 rules (59 of 294 windows); LVS clean | sign-off `drc`, `lvs` |
+| coverage, mutants | 90% lines; 85% / 70% caught | 99.68% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
+| equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs of both routed netlists in rec-m1 |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,783 markers, 74 of 368 windows); LVS clean | the same rules (40,819 markers); LVS clean | 0 violations, 41,153 stock markers; LVS clean | 0 violations, 34,015 stock markers in 16 rules (59 of 294 windows); LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
 given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
@@ -115,14 +116,17 @@ drops 1.93% on VDD (`runs/grid_ir.rst`). Power and IR rest on the
 typical-only SRAM views and the SRAM power of the specification, so they are
 estimates.
 
-The base and ECO columns are release 1.0's figures, from the runs that then
-wrote `runs/signoff.csv` before rec-m1: the
-third full pass of the base at commit fb77fc6 (`runs/third_full_pass.rst`)
-and the ECO revision's first whole run at commit 30c03f0
-(`runs/eco_full_pass.rst`), which hold the diagnosis behind them. The
-release was the first whole sign-off run of the ECO bench's gain frames
-(test=black_level at gains of 512 and 16,383) and of the ECO configuration's
-fault, which that bench run catches.
+The base and ECO columns come from rec-m1 at commit d065927
+(`runs/mend_record.rst`): the sign-off figures from its two sign-off runs,
+the clock and SLVT figures from its own checks, and the starting utilization
+from its floorplan log. Release 1.0's figures are in `runs/release_1_0.rst`;
+the runs that first wrote them to `runs/signoff.csv` were the third full
+pass of the base at commit fb77fc6 (`runs/third_full_pass.rst`) and the ECO
+revision's first whole run at commit 30c03f0 (`runs/eco_full_pass.rst`),
+which hold the diagnosis behind them. Release 1.0 was the first whole
+sign-off run of the ECO bench's gain frames (test=black_level at gains of
+512 and 16,383) and of the ECO configuration's fault, which that bench run
+catches.
 
 ![Routed ECO layout](doc/layout_eco.png)
 
@@ -286,7 +290,8 @@ Open:
   out from the mended RTL (`make fast-signoff` and `make compact-signoff`
   with `--record`), and new rows of `runs/signoff.csv` for them; the mended
   base and ECO revision passed theirs (rec-m1 at commit d065927). The target
-  table's columns are still the releases' figures.
+  table's grade and derivative columns are still releases 1.1's and 1.2's
+  figures.
 - CI misses its aim of 20 minutes: with the longer registers and
   reset_pixel runs the base's mutant check takes 1,571 to 1,702 s with the machine
   to itself (ci-19, ci-20), against 1,230 s before, and sets CI's length of
@@ -342,15 +347,16 @@ them:
   a residue, zero products with a residue pending) come from the reference
   model, so they show that the stimulus holds the cases, not that a second
   model agrees.
-- The sign-off command's `rtl` check leaves 264 of the base's 10,740
-  registers (259 of the ECO's 10,751), in products and sums of the gain,
-  curve, heat table, luma and map units, to 64 random runs of 20,000 cycles,
-  and says it is not a full proof; for the grade it leaves 256 of 33,442
-  compare points to random runs. The project's own equivalence proofs of
-  the routed netlists against their RTL are full; that of the base ran after
-  release 1.0 by hand (`make equiv`, `runs/release_1_0.rst`), since `make
-  signoff` then proved only the ECO netlist, and that of the grade in the
-  release 1.1 run.
+- The sign-off command's `rtl` check leaves the next states of 260 of the
+  base's 10,812 registers (265 of the ECO's 10,823) in rec-m1, in products
+  and sums of the gain, curve, heat table, luma and map units, to 64 random
+  runs of 20,000 cycles, and says it is not a full proof; for the grade it
+  left 256 of 33,442 compare points to random runs in release 1.1. The
+  project's own equivalence proofs of the routed netlists against their RTL
+  are full: those of the mended base and ECO revision ran in rec-m1; in
+  release 1.0 that of the base ran after the release by hand (`make equiv`,
+  `runs/release_1_0.rst`), since `make signoff` then proved only the ECO
+  netlist; that of the grade ran in the release 1.1 run.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 - The testbench's sequence for the pixel reset before a grant sweeps the
