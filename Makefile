@@ -134,7 +134,7 @@ signoff:
 	test "$$(cat $(SIGNOFF_DIR).rc)" = 0
 	test "$$(cat $(ECO_SIGNOFF_DIR).rc)" = 0
 
-# the 1.2 GHz grade from this checkout: release 1.0's base layout first, whose outline and pins the
+# the 1.2 GHz grade from this checkout: the base layout first, in release 1.0's outline and pins, which the
 # grade keeps, then the grade to GDS and views, the proof of its routed netlist, its sign-off run on
 # every core, and its own checks with their bad cases
 FAST_SIGNOFF_DIR ?= build/signoff_fast

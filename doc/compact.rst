@@ -518,10 +518,10 @@ inputs cross the macro columns. No layer passed 40%.
 Checks and deliverables
 -----------------------
 
-``make compact-signoff`` builds release 1.0's base layout, whose pin order
-the derivative keeps, and the derivative to GDS and views from one checkout,
-proves the derivative's routed netlist equal to the ECO revision's RTL with
-the equivalence checker, runs the sign-off command on
+``make compact-signoff`` builds the base layout, in release 1.0's outline and
+pins, whose pin order the derivative keeps, and the derivative to GDS and
+views from one checkout, proves the derivative's routed netlist equal to the
+ECO revision's RTL with the equivalence checker, runs the sign-off command on
 ``signoff/quire_irc_compact.toml`` with every core, and then the project's own
 checks on the derivative's layout: the floorplan and scan rules of this plan
 (outline, utilization 66.5% +- 1, aspect 1.5 +- 1%, flush rows with the

@@ -283,15 +283,15 @@ equivalence checker.
 Checks and deliverables
 -----------------------
 
-``make fast-signoff`` builds release 1.0's base layout and the grade from one
-checkout, proves the grade's routed netlist equal to the ECO revision's RTL
-with the equivalence checker, runs the sign-off command on the grade with
-every core, and then the project's own checks on the grade's layout with the
-limits of the specification: pix_clk insertion at most 350 ps, skew within
-80 ps, SLVT on at most 28% of the standard cells, scan shift through every
-chain, and no unknown control output after reset. Each own check and the
-netlist proof are run once on a bad input as well. ``make signoff`` for
-release 1.0 now proves the routed base netlist too.
+``make fast-signoff`` builds the base layout, in release 1.0's outline and
+pins, and the grade from one checkout, proves the grade's routed netlist equal
+to the ECO revision's RTL with the equivalence checker, runs the sign-off
+command on the grade with every core, and then the project's own checks on the
+grade's layout with the limits of the specification: pix_clk insertion at most
+350 ps, skew within 80 ps, SLVT on at most 28% of the standard cells, scan
+shift through every chain, and no unknown control output after reset. Each own
+check and the netlist proof are run once on a bad input as well. ``make
+signoff`` for release 1.0 now proves the routed base netlist too.
 
 The grade's testbench is the ECO revision's with one patch,
 ``tests/fast_bench_scaled.patch``, which make applies to a copy exactly,

@@ -54,7 +54,7 @@ compact-early: compact-place
 compact-lock: eco-source
 	signoff run $(COMPACT_CONFIG) -j 2 --only lock,design --out build/signoff_compact_lock
 
-# the derivative from this checkout: release 1.0's base layout first, whose pin order the
+# the derivative from this checkout: the base layout first, in release 1.0's pin order, which the
 # derivative keeps, then the derivative to GDS and views, the proof of its routed netlist, its
 # sign-off run on every core, its floorplan and scan rules and its own checks, each with its bad
 # cases
