@@ -51,16 +51,16 @@ quire_irc-eco,wire_length_um,337570
 quire_irc-fast,bench_frame_gpixels_per_s,2.3644
 quire_irc-fast,bench_gpixels_per_s,2.401
 quire_irc-fast,bench_latency_cycles,6
-quire_irc-fast,cell_area_um2,7459.99
+quire_irc-fast,cell_area_um2,7506.91
 quire_irc-fast,core_area_um2,32059.7
 quire_irc-fast,die_area_um2,33658.1
-quire_irc-fast,excepted_endpoints,8220
+quire_irc-fast,excepted_endpoints,8268
 quire_irc-fast,exceptions,25
-quire_irc-fast,hold_slack_ns,0.007941
+quire_irc-fast,hold_slack_ns,0.007098
 quire_irc-fast,max_delays_ns,0.833
 quire_irc-fast,period_ns,0.833
-quire_irc-fast,power_mw,42.3103
-quire_irc-fast,setup_slack_ns,0.029001
-quire_irc-fast,synth_cells,40205
-quire_irc-fast,timed_endpoints,56124
-quire_irc-fast,wire_length_um,338727
+quire_irc-fast,power_mw,42.3457
+quire_irc-fast,setup_slack_ns,0.030151
+quire_irc-fast,synth_cells,40211
+quire_irc-fast,timed_endpoints,56484
+quire_irc-fast,wire_length_um,338887
