@@ -54,6 +54,7 @@ ci-18    77d2e98      65         CI, beside       n/a       n/a       n/a       
 ci-19    ebe484e      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ci-20    f0dfcd6      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 rec-m1   d065927      65         GDS, sign-off    +37.6     0         +8.9      1 tr. (GR) 0     7,424         mend_record.rst
+rec-f1   8483d70      65, 833 ps GDS, sign-off    +30.2     0         +7.1      3 tr. (GR) 0     7,507         fast_mend_record.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -163,3 +164,9 @@ mutant check taking 1,571 s against 1,230 s in ci-17, since the registers and
 reset_pixel runs that it repeats are longer now. ci-20, after the grade's settings
 stopped restating the outline and pins, passed in 1,706 s alone, the mutant
 check taking 1,702 s.
+
+rec-f1 is ``make fast-signoff`` (``--record``) in a clean clone at 8483d70,
+beside the locked files, with an empty HOME and build folder: the mended
+1.2 GHz grade signed off (SIGNOFF PASS quire_irc-fast) with status 0 after
+11,936 s, and the grade's rows of ``signoff.csv`` written. Its grade's final
+DEF is mend-1's; its row gives the grade's figures at 833 ps.
