@@ -55,6 +55,7 @@ ci-19    ebe484e      65         CI               n/a       n/a       n/a       
 ci-20    f0dfcd6      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 rec-m1   d065927      65         GDS, sign-off    +37.6     0         +8.9      1 tr. (GR) 0     7,424         mend_record.rst
 rec-f1   8483d70      65, 833 ps GDS, sign-off    +30.2     0         +7.1      3 tr. (GR) 0     7,507         fast_mend_record.rst
+ci-21    733162c      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -166,7 +167,9 @@ stopped restating the outline and pins, passed in 1,706 s alone, the mutant
 check taking 1,702 s.
 
 rec-f1 is ``make fast-signoff`` (``--record``) in a clean clone at 8483d70,
-beside the locked files, with an empty HOME and build folder: the mended
-1.2 GHz grade signed off (SIGNOFF PASS quire_irc-fast) with status 0 after
-11,936 s, and the grade's rows of ``signoff.csv`` written. Its grade's final
-DEF is mend-1's; its row gives the grade's figures at 833 ps.
+beside the locked files, with an empty HOME and build folder: the mended 1.2
+GHz grade signed off (SIGNOFF PASS quire_irc-fast) with status 0 after 11,936
+s, and the grade's rows of ``signoff.csv`` written. Its grade's final DEF is
+mend-1's; its row gives the grade's figures at 833 ps. ci-21 is ``bash
+.ci/run`` in a clean clone at 733162c, with an empty HOME and the machine to
+itself; it passed in 1,338 s, the base's mutant check taking 1,334 s of it.
