@@ -77,7 +77,8 @@ netlist equal to its RTL, and signed the grade off with the sign-off
 command's release bars: **SIGNOFF PASS quire_irc-fast** (31 checks), the
 record check matching all 16 of the grade's figures in `runs/signoff.csv`,
 and every own check, proof and bad case passing, in 4 hours 12 minutes
-(`runs/release_1_1.rst`, which gives its figures). Nothing of release 1.1 is pending, and `tb/pending` is empty.
+(`runs/release_1_1.rst`, which gives its figures). Nothing of release 1.1 is
+pending, and `tb/pending` is empty.
 
 The grade's testbench is the ECO revision's with one patch,
 `tests/fast_bench_scaled.patch`, which counts four of the windows that plan
