@@ -41,9 +41,9 @@ Each color of pixel x has the 15-bit product v of its 12-bit input code and
 the gain, with the integer part n = v >> 4 and the fraction f = v mod 16.
 Residues are 4 bits, in units of 1/16 of an output code. A = 3 eUR + 5 eU +
 eUL (at most 135, in units of 1/256) comes from the residues that pixels
-x + 1, x and x - 1 of the line above stored, and is 0 on line 0 of a frame
-and on the first line after a reset. eL is the residue of pixel x - 1 of the
-same line, and 0 for x = 0.
+x + 1, x and x - 1 of the line above stored, within the length Lp that the
+Quire-IRC specification, section Error diffusion, gives the line above. eL is
+the residue of pixel x - 1 of the same line, and 0 for x = 0.
 
 BLACK_EN is the pixel-domain shadow of CTRL bit 3, which the configuration
 transfer loads at a frame start like the other fields. A pixel is black when

@@ -635,7 +635,8 @@ First DE and the blanking sequence
        - New map
 
   When no sequence runs, the frame uses the map as it stands and only a first
-  DE in cycles 0 to 31 leaves line 0 with unspecified gains. Pixels sampled in
+  DE in cycles 0 to 31 leaves line 0 with unspecified gains and, unless it is
+  the first line after a reset, unspecified residues. Pixels sampled in
   cycles 0 to 255 of a frame may use the enables of CTRL from before or after
   the copy. A frame start during a running sequence is given in the Quire-IRC
   specification, section Blanking sequence.

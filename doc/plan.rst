@@ -377,9 +377,11 @@ Error diffusion
 Residues are 4 bits per color, in units of 1/16 of an output code. The
 residue of each pixel goes 7/16 to the right, and 3/16, 5/16 and 1/16 to the
 lower left, below and lower right. The previous line contributes only where it
-had pixels. Lp is its length in pixels, min(5120, 2 x its DE cycles), and Lp is
-0 for line 0 of a frame and for the first line after a reset. e_prev(k) is the
-residue that pixel k of the previous line stored. For each color of pixel x::
+had pixels. Lp is its length in pixels, min(5120, 2 x its DE cycles). Lp is 0
+for the first line after a reset and for line 0 of a frame whose first DE comes
+in cycle 32 or later. For any other line 0, Lp and e_prev are unspecified.
+e_prev(k) is the residue that pixel k of the previous line stored. For each
+color of pixel x::
 
     eU  = e_prev(x)     if x < Lp,               else 0
     eUL = e_prev(x-1)   if 1 <= x and x-1 < Lp,  else 0

@@ -39,9 +39,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  STATUS (0x008)
  ~~~~~~~~~~~~~~
  
-@@ -637,5 +643,6 @@
-   When no sequence runs, the frame uses the map as it stands and only a first
-   DE in cycles 0 to 31 leaves line 0 with unspecified gains. Pixels sampled in
+@@ -638,5 +644,6 @@
+   DE in cycles 0 to 31 leaves line 0 with unspecified gains and, unless it is
+   the first line after a reset, unspecified residues. Pixels sampled in
    cycles 0 to 255 of a frame may use the enables of CTRL from before or after
 -  the copy. A frame start during a running sequence is given in the Quire-IRC
 -  specification, section Blanking sequence.
@@ -85,7 +85,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  
  Arithmetic
-@@ -403,9 +409,34 @@
+@@ -405,9 +411,34 @@
  outputs saturate at 1023, which the carry and gains above unity can reach.
  
  In the base revision the black-level bit of CTRL is reserved and has no
@@ -123,7 +123,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  
  Input timing and frames
-@@ -565,8 +596,9 @@
+@@ -567,8 +598,9 @@
  ----------------------
  
  The programming registers live in the pclk domain. Their pixel-domain
@@ -135,7 +135,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  1. At the frame start the pixel side raises REQ, if its synchronized ACK is
     low and the previous transfer has finished.
-@@ -1070,6 +1102,18 @@
+@@ -1072,6 +1104,18 @@
  density, so that new cells land beside the loop. The black-level bit is
  reserved in the base register map.
  
@@ -154,7 +154,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  The routed base database and its clock tree are frozen. The ECO adds or moves
  at most 400 instances, its new flops join existing clock leaves and scan
  chains, and it is a scripted stage on the routed base database. The base RTL
-@@ -1078,4 +1122,5 @@
+@@ -1080,4 +1124,5 @@
  changed RTL and signed off to the same targets.
  
  Any restructuring of the diffusion loop after RTL freeze stays cycle-exact and
