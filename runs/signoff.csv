@@ -18,19 +18,19 @@ quire_irc-base,wire_length_um,335197
 quire_irc-compact,bench_frame_gpixels_per_s,1.9695
 quire_irc-compact,bench_gpixels_per_s,2
 quire_irc-compact,bench_latency_cycles,6
-quire_irc-compact,cell_area_um2,7486.45
+quire_irc-compact,cell_area_um2,7477.24
 quire_irc-compact,core_area_um2,25495.2
 quire_irc-compact,die_area_um2,26923.5
-quire_irc-compact,excepted_endpoints,8220
+quire_irc-compact,excepted_endpoints,8268
 quire_irc-compact,exceptions,25
-quire_irc-compact,hold_slack_ns,0.009328
+quire_irc-compact,hold_slack_ns,0.006299
 quire_irc-compact,max_delays_ns,1
 quire_irc-compact,period_ns,1
-quire_irc-compact,power_mw,35.5082
-quire_irc-compact,setup_slack_ns,0.04711
-quire_irc-compact,synth_cells,39826
-quire_irc-compact,timed_endpoints,56124
-quire_irc-compact,wire_length_um,359834
+quire_irc-compact,power_mw,35.5903
+quire_irc-compact,setup_slack_ns,0.032535
+quire_irc-compact,synth_cells,39657
+quire_irc-compact,timed_endpoints,56484
+quire_irc-compact,wire_length_um,352230
 quire_irc-eco,bench_frame_gpixels_per_s,1.9695
 quire_irc-eco,bench_gpixels_per_s,2
 quire_irc-eco,bench_latency_cycles,6
