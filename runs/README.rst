@@ -56,6 +56,7 @@ ci-20    f0dfcd6      65         CI               n/a       n/a       n/a       
 rec-m1   d065927      65         GDS, sign-off    +37.6     0         +8.9      1 tr. (GR) 0     7,424         mend_record.rst
 rec-f1   8483d70      65, 833 ps GDS, sign-off    +30.2     0         +7.1      3 tr. (GR) 0     7,507         fast_mend_record.rst
 ci-21    733162c      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+rec-c1   53b5517      65         GDS, sign-off    +32.5     0         +6.3      1 tr. (GR) 0     7,477         compact_mend_record.rst
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -173,3 +174,10 @@ s, and the grade's rows of ``signoff.csv`` written. Its grade's final DEF is
 mend-1's; its row gives the grade's figures at 833 ps. ci-21 is ``bash
 .ci/run`` in a clean clone at 733162c, with an empty HOME and the machine to
 itself; it passed in 1,338 s, the base's mutant check taking 1,334 s of it.
+
+rec-c1 is ``make compact-signoff`` (``--record``) in a clean clone at
+53b5517, beside the locked files, with an empty HOME and build folder: the
+mended compact derivative signed off (SIGNOFF PASS quire_irc-compact) with
+status 0 after 9,309 s, and the derivative's rows of ``signoff.csv``
+written. Its derivative's final DEF is mend-1's. An earlier start at 72d3855
+was cut off with its machine and gave no verdict.

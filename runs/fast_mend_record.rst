@@ -94,6 +94,6 @@ to 800 pixels wide and 128 colors with ImageMagick like the other pictures.
 Not run
 -------
 
-The compact derivative of the mended RTL has had no whole run yet
-(``make compact-signoff``). This run used ``--record``, not the release
-bars, so it is no release.
+The compact derivative's whole run of the mended RTL (``make
+compact-signoff``) came later, as rec-c1 (``compact_mend_record.rst``). This
+run used ``--record``, not the release bars, so it is no release.

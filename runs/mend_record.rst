@@ -45,5 +45,6 @@ passed on the RTL and both netlists.
 The run took longer than release 1.0's (14,819 s), because the registers and
 reset_pixel runs are longer and the gate-level runs of the base's routed
 netlist ended last (history runs of about 2.6 hours each on 7 jobs). The
-1.2 GHz grade and the compact derivative of the mended RTL have had no whole
-run yet.
+1.2 GHz grade's and the compact derivative's whole runs of the mended RTL
+came later: rec-f1 (``fast_mend_record.rst``) and rec-c1
+(``compact_mend_record.rst``).
