@@ -32,7 +32,7 @@ synthesizes them at 1.0 GHz with the ECO revision's constraints into
 ``build/compact``, lays them out into ``build/layout_compact`` and writes the
 views into ``build/views_compact``, so that the folders of releases 1.0 and
 1.1 are left alone. Synthesis is the project's, unchanged, and gives the ECO
-revision's netlist again: 39,826 cells, 10,738 of them registers.
+revision's netlist again: 39,657 cells, 10,810 of them registers (rec-c1).
 
 The layout takes four settings that release 1.0 leaves at their defaults:
 
@@ -50,9 +50,11 @@ Every other layout setting is release 1.0's, among them the global placement
 density of 0.60 and the dither unit's padding of 2 sites. The padding keeps
 free sites beside the diffusion loop, where release 1.0 took its functional
 ECO as a scripted stage, so that the derivative can take one the same way.
-It costs nothing measurable here: the loop closes with 96.1 ps to spare at SS
-in comp-3, and the east band that holds the dither unit is the least dense
-region of the core (section Placement density). The rows and sites stay
+In comp-3 the loop closed with 96.1 ps to spare at SS, and the east band that
+holds the dither unit is the least dense region of the core (section
+Placement density). In rec-c1, laid out anew from the mended RTL, the loop is
+the worst path at SS, from the dither unit's pass flag back to itself, with
+32.5 ps to spare; what the padding costs or gains there was not measured. The rows and sites stay
 settings of their own, as in release 1.1, because the flow's die and core
 areas are coordinates, which would hide the rounding to whole rows and
 sites. Release 1.0's macro script, pin script and floorplan rules
@@ -369,11 +371,11 @@ VDD with the pads and about 20 mV (2.9%) from one point a bump, against
 the density the derivative's VSS is about 9 mV (1.3%), its west band
 (37 um to the first VSS column at 39.16 um) holding the lighter input logic.
 The sign-off power and IR checks measure both rails on the workload with the
-pads modelled. In the record run rec-1.2 they read 35.5 mW, 1.24% (8.68 mV)
-on VDD and 1.14% (8.01 mV) on VSS, both worst at the zone row memory between
-the heat pairs (25.7, 57.1 um), halfway between the bump rows at 25 and 75 um, and
-not in the east band: the estimate placed the worst point wrongly and was
-high by about 0.8% on VDD.
+pads modelled. In the record run rec-c1 they read 35.6 mW, 1.26% (8.84 mV)
+on VDD and 1.17% (8.16 mV) on VSS, both worst at the zone row memory between
+the heat pairs (25.7, 57.1 um and 25.7, 56.7 um), halfway between the bump
+rows at 25 and 75 um, and not in the east band: the estimate placed the
+worst point wrongly and was high by about 0.7% on VDD.
 
 Clock entry and insertion
 -------------------------

@@ -332,11 +332,11 @@ over its whole area to the M9 straps of its rail. The pads of the north row
 reach y = 133 um, inside the die; the straps end at the core's north edge
 (131.76 um). ``python3 scripts/bump_sources.py --die-width 201.042
 --core-top 131.76`` prints the feed points that the sign-off IR analysis
-uses. With that array the derivative drops 1.24% on VDD and 1.14% on VSS at
-35.5 mW (TT, workload), both worst at the zone row memory between the heat
-pairs, in the sign-off run of release 1.2.
+uses. With that array the derivative drops 1.26% on VDD and 1.17% on VSS at
+35.6 mW (TT, workload), both worst at the zone row memory between the heat
+pairs, in the record run rec-c1 of the mended RTL.
 
-The derivative's pix_clk tree has 272.5 ps of insertion delay at SS with 5%
-OCV and 30.9 ps of skew in the same run, within the cap of 350 ps that the
+The derivative's pix_clk tree has 284.5 ps of insertion delay at SS with 5%
+OCV and 23.5 ps of skew in the same run, within the cap of 350 ps that the
 chip's tree balances against. pix_clk enters at the south-west corner, as in
 release 1.0.
