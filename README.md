@@ -21,9 +21,9 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 ## Status
 
 **The head of main holds a mended configuration transfer; its base, ECO
-revision and 1.2 GHz grade are signed off, its compact derivative is not
-yet.** Releases 1.0, 1.1 and 1.2 below share two faults of `irc_cfg_xfer`,
-mended at commit 682a3b2: two status events of one kind within about a pclk
+revision, 1.2 GHz grade and compact derivative are each signed off in a
+record run.** Releases 1.0, 1.1 and 1.2 below share two faults of
+`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind within about a pclk
 period were both lost, and a pixel reset that fell just before the grant of a
 transfer gave FRAME_COUNT 0 (in silicon, a mix of old and new bits). Neither
 touches pixel data. The registers and reset_pixel runs of the testbench each
@@ -41,12 +41,18 @@ and the 1.2 GHz grade and signed the grade off: **SIGNOFF PASS
 quire_irc-fast** (30 checks), every own check, proof and bad case passing,
 status 0 after 11,936 s (rec-f1, `runs/fast_mend_record.rst`; setup +30.2 ps
 at 833 ps, hold +7.1 ps). It wrote the grade's rows of `runs/signoff.csv`.
-The compact derivative was laid out again from the mended RTL and passed a
-partial sign-off run only (setup +32.5 ps, hold +6.3 ps,
-`runs/xfer_mend.rst`); its whole run is open. The mended base's picture is
-`doc/layout_mend.png` and the mended grade's `doc/layout_fast_mend.png`. The
-target table's base, ECO and grade columns give the figures of rec-m1 and
-rec-f1; its derivative column still gives those of release 1.2.
+One `make compact-signoff` with `--record` in a clean clone at commit
+53b5517, with an empty HOME and build folder, built the mended base and the
+compact derivative and signed the derivative off: **SIGNOFF PASS
+quire_irc-compact** (30 checks), every own check, proof and bad case
+passing, status 0 after 9,309 s (rec-c1, `runs/compact_mend_record.rst`;
+setup +32.5 ps, hold +6.3 ps). It wrote the derivative's rows of
+`runs/signoff.csv`. The mended base's picture is `doc/layout_mend.png`, the
+mended grade's `doc/layout_fast_mend.png` and the mended derivative's
+`doc/layout_compact_mend.png`. The target table gives the figures of rec-m1,
+rec-f1 and rec-c1. These were record runs: no run of the mended revisions
+has compared its figures with `runs/signoff.csv` under the release bars
+(`SIGNOFF_FLAGS=--release`).
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
@@ -91,28 +97,28 @@ black_frames run catches. Release 1.0's inputs did not change for release
 1.1, and the base layout that the release run built has release 1.0's final
 DEF, byte for byte.
 
-| target (specification) | limit | base (rec-m1) | ECO (rec-m1) | 1.2 GHz grade (rec-f1) | compact derivative (release 1.2) | source |
+| target (specification) | limit | base (rec-m1) | ECO (rec-m1) | 1.2 GHz grade (rec-f1) | compact derivative (rec-c1) | source |
 |---|---|---|---|---|---|---|
-| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +37.6 ps (TT +280.8, FF +340.6) | +37.6 ps (TT +280.5, FF +341.3) | +30.2 ps at 833 ps (TT +171.7, FF +212.9); worst path the map diffusion's centre product | +47.1 ps (TT +277.9, FF +343.7); worst path gain interpolation to gain apply | sign-off `slack`, func |
-| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.9 ps worst (FF), +23.2 ps at SS | +8.9 ps worst (FF), +23.2 ps at SS | +7.1 ps worst (FF), +24.1 ps at SS | +9.3 ps worst (FF), +26.7 ps at SS | sign-off `slack`, func and shift |
-| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +751.8 ps at SS, hold +8.9 ps at FF | setup +751.3 ps, hold +8.9 ps | setup +565.0 ps at SS, hold +7.1 ps at FF | setup +685.0 ps at SS, hold +9.3 ps at FF | sign-off `slack`, shift |
+| pixel clock at SS, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | +37.6 ps (TT +280.8, FF +340.6) | +37.6 ps (TT +280.5, FF +341.3) | +30.2 ps at 833 ps (TT +171.7, FF +212.9); worst path the map diffusion's centre product | +32.5 ps (TT +264.2, FF +328.5); worst path the diffusion loop, from the dither unit's pass flag back to itself | sign-off `slack`, func |
+| hold at SS, TT and FF, 8 ps uncertainty | hold slack >= 0 | +8.9 ps worst (FF), +23.2 ps at SS | +8.9 ps worst (FF), +23.2 ps at SS | +7.1 ps worst (FF), +24.1 ps at SS | +6.3 ps worst (FF), +25.4 ps at SS | sign-off `slack`, func and shift |
+| scan shift at 100 MHz, 300 ps uncertainty | setup and hold >= 0 | setup +751.8 ps at SS, hold +8.9 ps at FF | setup +751.3 ps, hold +8.9 ps | setup +565.0 ps at SS, hold +7.1 ps at FF | setup +745.3 ps at SS, hold +6.3 ps at FF | sign-off `slack`, shift |
 | input delay on `vin_*`, output delay on `vout_*`, APB | 400 ps, 500 ps, 4.5 ns | as set, at the mean clock arrival | as set | as set, at the mean clock arrival | as set, at the mean clock arrival | sign-off `sdc`, `slack` |
-| pix_clk insertion delay | <= 350 ps | 290.1 ps at SS with 5% OCV, in both modes; SRAM clock pins 267.1 to 280.7 ps | 290.1 ps; SRAM clock pins 267.1 to 280.7 ps | 289.0 ps at SS with 5% OCV, in both modes; SRAM clock pins 264.9 to 280.1 ps | 272.5 ps at SS with 5% OCV, in both modes | own clock check |
-| pix_clk skew | <= 80 ps | 23.0 / 19.0 / 17.4 ps at SS / TT / FF | 23.0 / 19.0 / 17.3 ps | 29.3 / 19.5 / 15.1 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
-| SLVT share of cells | <= 28% | 3.08% of 46,673 standard cells | 3.08% of 46,790 | 6.02% of 47,559 standard cells | 3.57% of standard cells | own SLVT check |
+| pix_clk insertion delay | <= 350 ps | 290.1 ps at SS with 5% OCV, in both modes; SRAM clock pins 267.1 to 280.7 ps | 290.1 ps; SRAM clock pins 267.1 to 280.7 ps | 289.0 ps at SS with 5% OCV, in both modes; SRAM clock pins 264.9 to 280.1 ps | 284.5 ps at SS with 5% OCV, in both modes; SRAM clock pins 268.6 to 282.3 ps | own clock check |
+| pix_clk skew | <= 80 ps | 23.0 / 19.0 / 17.4 ps at SS / TT / FF | 23.0 / 19.0 / 17.3 ps | 29.3 / 19.5 / 15.1 ps | 23.5 / 18.3 / 17.0 ps | own clock check |
+| SLVT share of cells | <= 28% | 3.08% of 46,673 standard cells | 3.08% of 46,790 | 6.02% of 47,559 standard cells | 3.91% of 47,259 standard cells | own SLVT check |
 | throughput | >= 2.0 Gpixel/s | 2.0 Gpixel/s | 2.0 Gpixel/s | 2.401 Gpixel/s (grade's limit 2.4) | 2.0 Gpixel/s | bench, workload run |
 | frame rate at the bench's blanking | >= 1.91 Gpixel/s | 1.9695 Gpixel/s | 1.9695 Gpixel/s | 2.3644 Gpixel/s (grade's goal 2.32, a 200 Hz refresh) | 1.9695 Gpixel/s | bench, workload run |
 | pixel in to pixel out | <= 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench, workload run |
-| static IR drop per rail | <= 3% | VDD 1.43%, VSS 0.90%, at 35.57 mW (TT, workload) | VDD 1.43%, VSS 0.90%, at 35.61 mW | VDD 1.66%, VSS 1.05%, at 42.35 mW with the SRAM powers at 1.2 GHz | VDD 1.24%, VSS 1.14%, at 35.51 mW | sign-off `ir`, `power` |
-| starting utilization, aspect | 53%, 1.5:1 | 52.86%, die 224.208 x 150.120 um, release 1.0's outline and pins | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.13% with the grade's netlist | 66.49% in its own outline, 480 rows of 3,643 sites, die 201.042 x 133.920 um (26,923.5 um2, goal at most 26,926), aspect 1.5012 | floorplan check, sign-off `placement`, `frozen` |
+| static IR drop per rail | <= 3% | VDD 1.43%, VSS 0.90%, at 35.57 mW (TT, workload) | VDD 1.43%, VSS 0.90%, at 35.61 mW | VDD 1.66%, VSS 1.05%, at 42.35 mW with the SRAM powers at 1.2 GHz | VDD 1.26%, VSS 1.17%, at 35.59 mW | sign-off `ir`, `power` |
+| starting utilization, aspect | 53%, 1.5:1 | 52.86%, die 224.208 x 150.120 um, release 1.0's outline and pins | the base's outline, unchanged | release 1.0's outline (540 rows of 4,072 sites), 53.13% with the grade's netlist | 66.54% in its own outline, 480 rows of 3,643 sites, die 201.042 x 133.920 um (26,923.5 um2, goal at most 26,926), aspect 1.5012 | floorplan check, sign-off `placement`, `frozen` |
 | routing layers | signals M1 to M7, power M8 and M9 | met | met | met | met | sign-off `routing` |
-| size | about 50,000 cells (estimate) | 39,408 standard cells synthesized at 65 points, 46,673 placed | 39,657 synthesized, 46,790 placed | 40,211 synthesized, 47,559 placed | 39,826 synthesized, 47,782 placed | sign-off `size`, `placement` |
+| size | about 50,000 cells (estimate) | 39,408 standard cells synthesized at 65 points, 46,673 placed | 39,657 synthesized, 46,790 placed | 40,211 synthesized, 47,559 placed | 39,657 synthesized (the ECO revision's netlist), 47,259 placed | sign-off `size`, `placement` |
 | ECO cells added plus moved | <= 400 | n/a | 130 added, 0 moved (13 removed, 0 resized) | n/a | n/a | sign-off `frozen`, `goals` |
-| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against the base layout; the tree is new | pin order unchanged against release 1.0's base layout, the pins respaced; outline and tree new | sign-off `frozen` |
+| frozen clock tree, pins, pin order, outline | unchanged | n/a | 0 changes each; the 11 new flops sit on existing leaves and chains | pins, pin order and outline unchanged against the base layout; the tree is new | pin order unchanged against the base layout in release 1.0's outline and pins, the pins respaced; outline and tree new | sign-off `frozen` |
 | bench, gate-level | every run passes | 9 runs; 18 items on both netlists, 4 starts each | 12 runs; 24 items | 12 runs at 0.833 ns on the grade's testbench copy; 24 items | 12 runs on the ECO revision's testbench; 24 items | sign-off `bench`, `gatesim` |
 | coverage, mutants | 90% lines; 85% / 70% caught | 99.68% lines, 99.20% branches; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | 99.68%, 99.20%; 29 of 30, 19 of 20 (the ECO revision's two survivors) | sign-off `coverage`, `mutants` |
 | equivalence | proved | routed netlist equals the synthesized one and the RTL | routed netlist equals the patched RTL; with BLACK_EN clear the patched RTL equals the freeze commit's | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | routed netlist equals the ECO revision's RTL (own proof and sign-off `equiv`) | sign-off `equiv`, `rtl` (part by random runs, see below); own proofs of both routed netlists in rec-m1 |
-| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,783 markers, 74 of 368 windows); LVS clean | the same rules (40,819 markers); LVS clean | 0 violations, 41,682 stock markers; LVS clean | 0 violations, 34,015 stock markers in 16 rules (59 of 294 windows); LVS clean | sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | no marker beyond the 14 rules that stock blocks also break (40,783 markers, 74 of 368 windows); LVS clean | the same rules (40,819 markers); LVS clean | 0 violations, 41,682 stock markers; LVS clean | 0 violations, 33,265 stock markers in 16 rules (59 of 294 windows); LVS clean | sign-off `drc`, `lvs` |
 
 The IR drop assumes a bump array, because the top-level bump map is not
 given: each rail's bumps on a 50 um pitch with 16 um pads, each pad feeding
@@ -128,6 +134,11 @@ clock and SLVT figures from its own checks, and the starting utilization from
 its floorplan log. The grade's column comes from rec-f1 at commit 8483d70
 (`runs/fast_mend_record.rst`) in the same way; its worst setup path is a
 product of the map diffusion, where release 1.1's was the diffusion loop.
+The derivative's column comes from rec-c1 at commit 53b5517
+(`runs/compact_mend_record.rst`) in the same way, and the starting
+utilization from its floorplan check; its worst setup path is the
+diffusion loop, where release 1.2's ran from the gain interpolation to the
+gain apply.
 Release 1.0's figures are in `runs/release_1_0.rst`; the runs that first wrote
 them to `runs/signoff.csv` were the third full pass of the base at commit
 fb77fc6 (`runs/third_full_pass.rst`) and the ECO revision's first whole run at
@@ -167,26 +178,30 @@ applicable), the record check matching all of the derivative's figures in
 proof and bad case passing, in 4 hours 13 minutes on a shared machine
 (`runs/release_1_2.rst`). The lock check had nothing to compare in the clone,
 which stood outside the folder of the locked files, and passed 3 of 3 in the
-working tree on the same files. The derivative's final DEF and picture are
-rec-1.2's, and its column of the target table comes from the release run.
+working tree on the same files. The release's final DEF and picture of the
+derivative are rec-1.2's. The table below compares release 1.0's ECO layout
+with the derivative of release 1.2 and with the mended derivative of
+rec-c1.
 
-| figure | release 1.0, ECO layout (rel-1.0) | compact derivative | source |
-|---|---|---|---|
-| die | 224.208 x 150.120 um, 33,658.1 um2 | 201.042 x 133.920 um, 26,923.5 um2 | floorplan log, sign-off `size` |
-| starting utilization | 52.76% (base netlist) | 66.49% (ECO netlist, 16,952.1 of 25,495.2 um2) | floorplan check |
-| global route overflow | 0 | 2 tracks on M6 in the first pass, 1 after the last repair, at the history pair's east pin edge; 0 router violations | layout log |
-| routing resource used | 14.7% (M6 26.1%) | 21.6% (M6 37.3%) | layout log |
-| setup at SS (func) | +39.2 ps | +47.1 ps (TT +277.9, FF +343.7) | sign-off `slack` |
-| hold, worst (FF) | +8.3 ps | +9.3 ps | sign-off `slack` |
-| pix_clk insertion at SS, 5% OCV | 304.2 ps | 272.5 ps | own clock check |
-| pix_clk skew SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 30.9 / 20.5 / 20.6 ps | own clock check |
-| static IR drop VDD / VSS | 1.43% / 1.01% | 1.24% / 1.14%, both worst at the zone row memory | sign-off `ir` |
-| power, TT, workload | 35.53 mW | 35.51 mW | sign-off `power` |
-| wire length | 330,335 um | 359,834 um | sign-off `routing` |
+| figure | release 1.0, ECO layout (rel-1.0) | compact derivative, release 1.2 | compact derivative, mended (rec-c1) | source |
+|---|---|---|---|---|
+| die | 224.208 x 150.120 um, 33,658.1 um2 | 201.042 x 133.920 um, 26,923.5 um2 | 201.042 x 133.920 um, 26,923.5 um2 | floorplan log, sign-off `size` |
+| starting utilization | 52.76% (base netlist) | 66.49% (ECO netlist, 16,952.1 of 25,495.2 um2) | 66.54% (ECO netlist, 16,964.4 of 25,495.2 um2) | floorplan check |
+| global route overflow | 0 | 2 tracks on M6 in the first pass, 1 after the last repair, at the history pair's east pin edge; 0 router violations | 2 tracks on M6 in the first pass, 1 after the last repair, at the same pin edge; 0 router violations | layout log |
+| routing resource used | 14.7% (M6 26.1%) | 21.6% (M6 37.3%) | 21.1% (M6 37.5%) | layout log |
+| setup at SS (func) | +39.2 ps | +47.1 ps (TT +277.9, FF +343.7) | +32.5 ps (TT +264.2, FF +328.5) | sign-off `slack` |
+| hold, worst (FF) | +8.3 ps | +9.3 ps | +6.3 ps | sign-off `slack` |
+| pix_clk insertion at SS, 5% OCV | 304.2 ps | 272.5 ps | 284.5 ps | own clock check |
+| pix_clk skew SS / TT / FF | 30.9 / 21.9 / 17.7 ps | 30.9 / 20.5 / 20.6 ps | 23.5 / 18.3 / 17.0 ps | own clock check |
+| static IR drop VDD / VSS | 1.43% / 1.01% | 1.24% / 1.14%, both worst at the zone row memory | 1.26% / 1.17%, both worst at the zone row memory | sign-off `ir` |
+| power, TT, workload | 35.53 mW | 35.51 mW | 35.59 mW | sign-off `power` |
+| wire length | 330,335 um | 359,834 um | 352,230 um | sign-off `routing` |
 
-The compact column comes from release 1.2's run, its clock figures from the
-run's own checks, which equal those of rec-1.2 and comp-3, whose final DEF
-the release run rebuilt byte for byte (`runs/release_1_2.rst`).
+The release 1.2 column comes from release 1.2's run, its clock figures from
+the run's own checks, which equal those of rec-1.2 and comp-3, whose final
+DEF the release run rebuilt byte for byte (`runs/release_1_2.rst`). The
+rec-c1 column comes from rec-c1's sign-off run, own checks, floorplan check
+and layout log (`runs/compact_mend_record.rst`).
 
 ![Routed compact derivative](doc/layout_compact.png)
 
@@ -196,6 +211,11 @@ shaped heat pairs against the north and south edges in
 the west with the three zone memories between them, the history pair on the
 south edge, the gain pair on the north edge and the residue pair on the south
 edge beside the dither unit.
+
+![Routed compact derivative, mended](doc/layout_compact_mend.png)
+
+The mended derivative's routed layout of rec-c1, drawn and scaled like the
+others, with release 1.2's macros and pins and the cells placed anew.
 
 ## What is closed and what is open
 
@@ -294,20 +314,19 @@ Closed:
   ci-21) with the machine to itself, the mutant check taking 1,334 s.
 
 - The mended base and ECO revision signed off in one `make signoff` with
-  `--record` (rec-m1, commit d065927, `runs/mend_record.rst`), and the
-  mended 1.2 GHz grade in one `make fast-signoff` with `--record` (rec-f1,
-  commit 8483d70, 11,936 s on 15 cores, `runs/fast_mend_record.rst`), each
-  in a clean clone beside the locked files, with the rows of
-  `runs/signoff.csv` that they wrote.
+  `--record` (rec-m1, commit d065927, `runs/mend_record.rst`), the mended
+  1.2 GHz grade in one `make fast-signoff` with `--record` (rec-f1, commit
+  8483d70, 11,936 s on 15 cores, `runs/fast_mend_record.rst`), and the
+  mended compact derivative in one `make compact-signoff` with `--record`
+  (rec-c1, commit 53b5517, 9,309 s on 15 cores,
+  `runs/compact_mend_record.rst`), each in a clean clone beside the locked
+  files, with the rows of `runs/signoff.csv` that they wrote.
 
 Open:
 
-- The whole sign-off run of the compact derivative laid out from the mended
-  RTL (`make compact-signoff` with `--record`), and new rows of
-  `runs/signoff.csv` for it; the mended base and ECO revision passed theirs
-  (rec-m1 at commit d065927) and the mended grade its own (rec-f1 at commit
-  8483d70). The target table's derivative column is still release 1.2's
-  figures.
+- No release run (`SIGNOFF_FLAGS=--release`) of the mended revisions has
+  compared their figures with the rows of `runs/signoff.csv` that rec-m1,
+  rec-f1 and rec-c1 wrote, so the mend is in no release yet.
 - CI misses its aim of 20 minutes: with the longer registers and
   reset_pixel runs the base's mutant check takes 1,334 to 1,702 s with the
   machine to itself (ci-19, ci-20, ci-21), against 1,230 s before, and sets
@@ -367,13 +386,14 @@ them:
   base's 10,812 registers (265 of the ECO's 10,823) in rec-m1, in products
   and sums of the gain, curve, heat table, luma and map units, to 64 random
   runs of 20,000 cycles, and says it is not a full proof; for the grade it
-  left 263 of 33,658 compare points to random runs in rec-f1. The
-  project's own equivalence proofs of the routed netlists against their RTL
-  are full: those of the mended base and ECO revision ran in rec-m1; in
+  left 263 of 33,658 compare points to random runs in rec-f1, and for the
+  derivative 262 of 33,658 in rec-c1. The project's own equivalence proofs
+  of the routed netlists against their RTL are full: those of the mended base and ECO revision ran in rec-m1; in
   release 1.0 that of the base ran after the release by hand (`make equiv`,
   `runs/release_1_0.rst`), since `make signoff` then proved only the ECO
   netlist; that of the grade ran in the release 1.1 run and again in
-  rec-f1.
+  rec-f1, and that of the derivative in the release 1.2 run and again in
+  rec-c1.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 - The testbench's sequence for the pixel reset before a grant sweeps the
