@@ -54,10 +54,10 @@ In comp-3 the loop closed with 96.1 ps to spare at SS, and the east band that
 holds the dither unit is the least dense region of the core (section
 Placement density). In rec-c1, laid out anew from the mended RTL, the loop is
 the worst path at SS, from the dither unit's pass flag back to itself, with
-32.5 ps to spare; what the padding costs or gains there was not measured. The rows and sites stay
-settings of their own, as in release 1.1, because the flow's die and core
-areas are coordinates, which would hide the rounding to whole rows and
-sites. Release 1.0's macro script, pin script and floorplan rules
+32.5 ps to spare; what the padding costs or gains there was not measured.
+The rows and sites stay settings of their own, as in release 1.1, because the
+flow's die and core areas are coordinates, which would hide the rounding to
+whole rows and sites. Release 1.0's macro script, pin script and floorplan rules
 are the defaults and do not change, and releases 1.0 and 1.1 are rebuilt from
 a clean checkout after these changes to show that their final DEFs keep
 their MD5 sums.
@@ -373,7 +373,7 @@ the density the derivative's VSS is about 9 mV (1.3%), its west band
 The sign-off power and IR checks measure both rails on the workload with the
 pads modelled. In the record run rec-c1 they read 35.6 mW, 1.26% (8.84 mV)
 on VDD and 1.17% (8.16 mV) on VSS, both worst at the zone row memory between
-the heat pairs (25.7, 57.1 um and 25.7, 56.7 um), halfway between the bump
+the heat pairs (about 25.7, 57 um), halfway between the bump
 rows at 25 and 75 um, and not in the east band: the estimate placed the
 worst point wrongly and was high by about 0.7% on VDD.
 
