@@ -58,6 +58,7 @@ rec-f1   8483d70      65, 833 ps GDS, sign-off    +30.2     0         +7.1      
 ci-21    733162c      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 rec-c1   53b5517      65         GDS, sign-off    +32.5     0         +6.3      1 tr. (GR) 0     7,477         compact_mend_record.rst
 ci-22    8d6d725      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
+ci-23    2920a12      65         CI               n/a       n/a       n/a       n/a        n/a   n/a           (below)
 ======== ============ ========== ================ ========= ========= ========= ========== ===== ============= ==========================
 
 Synthesis slack is the synthesis tool's own report with wire loads by
@@ -183,4 +184,6 @@ status 0 after 9,309 s, and the derivative's rows of ``signoff.csv``
 written. Its derivative's final DEF is mend-1's. An earlier start at 72d3855
 was cut off with its machine and gave no verdict. ci-22 is ``bash .ci/run``
 in a clean clone at 8d6d725, with an empty HOME and the machine to itself; it
-passed in 1,375 s, the base's mutant check taking 1,371 s of it.
+passed in 1,375 s, the base's mutant check taking 1,371 s of it. ci-23, at
+2920a12 after the documents' changes, passed alone in 1,477 s, the mutant
+check taking 1,473 s.

@@ -312,8 +312,9 @@ Closed:
   the machine to itself, the base's mutant check taking 2,027 s, 1,571 s and
   1,702 s of them. At commit 733162c it passed in 22.3 minutes (1,338 s,
   ci-21) with the machine to itself, the mutant check taking 1,334 s, and
-  at commit 8d6d725 in 22.9 minutes (1,375 s, ci-22), also alone, the
-  mutant check taking 1,371 s.
+  at commit 8d6d725 in 22.9 minutes (1,375 s, ci-22) and at commit 2920a12
+  in 24.6 minutes (1,477 s, ci-23), also alone, the mutant check taking
+  1,371 s and 1,473 s.
 
 - The mended base and ECO revision signed off in one `make signoff` with
   `--record` (rec-m1, commit d065927, `runs/mend_record.rst`), the mended
@@ -331,7 +332,7 @@ Open:
   rec-f1 and rec-c1 wrote, so the mend is in no release yet.
 - CI misses its aim of 20 minutes: with the longer registers and
   reset_pixel runs the base's mutant check takes 1,334 to 1,702 s with the
-  machine to itself (ci-19 to ci-22), against 1,230 s before, and sets
+  machine to itself (ci-19 to ci-23), against 1,230 s before, and sets
   CI's length of 22 to 28 minutes, well inside the 180-minute bound.
 
 Nothing of release 1.0's, 1.1's or 1.2's targets is pending, waived or
