@@ -45,8 +45,10 @@ wrote the derivative's 16 rows of ``runs/signoff.csv``.
 Figures
 -------
 
-The rec-c1 column is the run's ``report.json``; the release 1.2 column is
-``release_1_2.rst``.
+The rec-c1 column is the run's ``report.json``, its floorplan check and its
+layout log; the release 1.2 column is ``release_1_2.rst``, and its starting
+utilization, global route and routing resource come from rec-1.2's layout
+(``compact.rst``), which the release run rebuilt byte for byte.
 
 ================================ =============================== ==================
 Figure                           rec-c1 (mended RTL)             release 1.2

@@ -21,9 +21,9 @@ and scaled to 800 pixels wide and 128 colors with ImageMagick.
 ## Status
 
 **The head of main holds a mended configuration transfer; its base, ECO
-revision, 1.2 GHz grade and compact derivative are each signed off in a
-record run.** Releases 1.0, 1.1 and 1.2 below share two faults of
-`irc_cfg_xfer`, mended at commit 682a3b2: two status events of one kind within about a pclk
+revision, 1.2 GHz grade and compact derivative are each signed off in a record
+run.** Releases 1.0, 1.1 and 1.2 below share two faults of `irc_cfg_xfer`,
+mended at commit 682a3b2: two status events of one kind within about a pclk
 period were both lost, and a pixel reset that fell just before the grant of a
 transfer gave FRAME_COUNT 0 (in silicon, a mix of old and new bits). Neither
 touches pixel data. The registers and reset_pixel runs of the testbench each
@@ -50,9 +50,8 @@ setup +32.5 ps, hold +6.3 ps). It wrote the derivative's rows of
 `runs/signoff.csv`. The mended base's picture is `doc/layout_mend.png`, the
 mended grade's `doc/layout_fast_mend.png` and the mended derivative's
 `doc/layout_compact_mend.png`. The target table gives the figures of rec-m1,
-rec-f1 and rec-c1. These were record runs: no run of the mended revisions
-has compared its figures with `runs/signoff.csv` under the release bars
-(`SIGNOFF_FLAGS=--release`).
+rec-f1 and rec-c1. These were record runs, not release runs (see What is
+closed and what is open).
 
 **Release 1.0 is commit 4861065.** One `make signoff SIGNOFF_FLAGS=--release`
 in a clean clone at that commit, with an empty HOME and build folder, built
@@ -386,17 +385,17 @@ them:
   model, so they show that the stimulus holds the cases, not that a second
   model agrees.
 - The sign-off command's `rtl` check leaves the next states of 260 of the
-  base's 10,812 registers (265 of the ECO's 10,823) in rec-m1, in products
-  and sums of the gain, curve, heat table, luma and map units, to 64 random
-  runs of 20,000 cycles, and says it is not a full proof; for the grade it
-  left 263 of 33,658 compare points to random runs in rec-f1, and for the
-  derivative 262 of 33,658 in rec-c1. The project's own equivalence proofs
-  of the routed netlists against their RTL are full: those of the mended base and ECO revision ran in rec-m1; in
-  release 1.0 that of the base ran after the release by hand (`make equiv`,
-  `runs/release_1_0.rst`), since `make signoff` then proved only the ECO
-  netlist; that of the grade ran in the release 1.1 run and again in
-  rec-f1, and that of the derivative in the release 1.2 run and again in
-  rec-c1.
+  base's 10,812 registers (265 of the ECO's 10,823) in rec-m1, in products and
+  sums of the gain, curve, heat table, luma and map units, to 64 random runs
+  of 20,000 cycles, and says it is not a full proof; for the grade it left 263
+  of 33,658 compare points to random runs in rec-f1, and for the derivative
+  262 of 33,658 in rec-c1. The project's own equivalence proofs of the routed
+  netlists against their RTL are full: those of the mended base and ECO
+  revision ran in rec-m1; in release 1.0 that of the base ran after the
+  release by hand (`make equiv`, `runs/release_1_0.rst`), since `make signoff`
+  then proved only the ECO netlist; that of the grade ran in the release 1.1
+  run and again in rec-f1, and that of the derivative in the release 1.2 run
+  and again in rec-c1.
 - The scan shift simulation has no delays. Status events raised while the
   APB domain is in reset are not reported, as the specification states.
 - The testbench's sequence for the pixel reset before a grant sweeps the
